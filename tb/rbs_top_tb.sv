@@ -1255,6 +1255,87 @@ module rbs_top_tb;
     write(lane_address(2, STATUS), 32'h0);
     read_check(CORESTAT, 32'h040, 32'h0F0);
     drain();
+    blocked_lane();
+  endtask
+
+  // ==========================================================================
+  // Bank pair full at a frame start
+  // ==========================================================================
+
+  bit epilogue = 1'b0;
+  int epilogue_sofs = 0;
+  int epilogue_samples = 0;
+
+  always @(posedge core_clk) begin
+    if (epilogue && out_valid[0]) begin
+      epilogue_samples++;
+      if (out_sof[0])
+        epilogue_sofs++;
+    end
+  end
+
+  // Lane 0 stops 100 samples into a frame, which holds back the output frame
+  // of its group while lane 3 fills both banks. The model's frame list ends
+  // before this phase, so only the output frame count is judged here.
+  task automatic blocked_lane();
+    int start [LANES];
+    int held;
+    int waited;
+    longint output_edge;
+
+    checker_off = 1'b1;
+    ready_exempt = 1'b1;
+    bubbles = 1'b0;
+    epilogue = 1'b1;
+    for (int beam = 0; beam < LANES; beam++)
+      start[beam] = int'(stream[beam]);
+    limit[0] = start[0] + 100;
+    limit[3] = start[3] + 3 * FRAME;
+
+    // Lane 3 at the start of its third frame
+    while (int'(stream[3]) < start[3] + 2 * FRAME)
+      @(posedge core_clk);
+    for (held = 0; held < 300; held++) begin
+      @(negedge core_clk);
+      if (in_ready[3] || int'(stream[3]) != start[3] + 2 * FRAME)
+        fail($sformatf("beam 3 ready %0b at sample %0d with both banks unread", in_ready[3], stream[3]));
+      for (int beam = 0; beam < 3; beam++)
+        if (!in_ready[beam])
+          fail($sformatf("beam %0d ready low while lane 3 waits", beam));
+    end
+
+    // Lane 0 completes its frame, and the group's output frame frees a bank
+    limit[0] = start[0] + FRAME;
+    while (int'(stream[0]) < limit[0]) begin
+      @(negedge core_clk);
+      if (in_ready[3])
+        fail($sformatf("beam 3 ready before lane 0 completed its frame, at lane 0 sample %0d", stream[0]));
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!(out_valid[0] && out_sof[0]) && waited < 2 * FRAME);
+    output_edge = core_edges;
+    while (!in_ready[3] && core_edges < output_edge + 32)
+      @(negedge core_clk);
+    if (!in_ready[3])
+      fail($sformatf("beam 3 ready still low %0d cycles after the output frame started", core_edges - output_edge));
+
+    // Three output frames: lanes 0 and 3, then lane 3 twice
+    while (int'(stream[3]) < limit[3])
+      @(posedge core_clk);
+    waited = 0;
+    while (epilogue_samples < 3 * FRAME && waited < 4 * FRAME) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (600) @(posedge core_clk);
+    epilogue = 1'b0;
+    if (epilogue_sofs != 3 || epilogue_samples != 3 * FRAME)
+      fail($sformatf("%0d output frames and %0d samples after the blocked frame start, expected 3 and %0d",
+                     epilogue_sofs, epilogue_samples, 3 * FRAME));
+    $display("bubbles: lane 3 held at a frame start for %0d cycles", held);
   endtask
 
   // ==========================================================================
