@@ -42,7 +42,7 @@ LANE_cts_INPUTS       = $(addprefix flow/rbs_lane/,cts_pre.tcl cts_post.tcl cloc
                         constraints/rbs_lane.sdc "$(LANE_SETTINGS)Clock tree"
 LANE_grt_INPUTS       = flow/common/fastroute.tcl $(LANE_SETTINGS)Routing
 LANE_route_INPUTS     = $(LANE_SETTINGS)Routing
-LANE_views_INPUTS     = flow/rbs_lane/views.tcl constraints/rbs_lane.sdc
+LANE_views_INPUTS     = flow/rbs_lane/views.tcl flow/common/abstract.tcl constraints/rbs_lane.sdc
 
 $(LANE_STAMPS)/%.hash: lane-stamp-force
 	+@flow/common/stamp.sh $@ $(LANE_$*_INPUTS)

@@ -7,6 +7,7 @@
 # flow's own copy drives the clock port.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(COMMON_FLOW)/abstract.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 set ::env(LANE_VIEWS) 1
@@ -42,7 +43,9 @@ if {$corner eq "typ"} {
   set start [string first "\n  OBS\n" $text]
   set obstructions [string range $text $start end]
   regsub -all {\n\s*LAYER TopMetal1 ;\n(\s*RECT[^\n]*\n)+} $obstructions "\n" obstructions
+
   set stream [open $lef w]
   puts -nonewline $stream "[string range $text 0 [expr {$start - 1}]]$obstructions"
   close $stream
+  open_pin_access $lef
 }
