@@ -14,6 +14,7 @@ all: ci
 
 -include flow/rbs_lane.mk
 -include flow/rbs_top.mk
+-include flow/handoff.mk
 -include tests/checks.mk
 -include tests/macro_reset.mk
 -include tests/signoff_checks.mk
@@ -57,15 +58,18 @@ ci: model-test reset-sim macro-reset function lane-ci top-early-synth
 # ----------------------------------------------------------------------------
 
 # Every step runs whatever fails before it, so that one run shows every miss.
-# The top's flow ends at its clock tree until its global route converges.
 .PHONY: signoff
 signoff:
 	-$(MAKE) lane-final lane-views
 	-$(SIGNOFF) run signoff/rbs_lane.toml --out $(BUILD)/signoff/rbs_lane
-	-$(MAKE) top-cts
+	-$(MAKE) top-final handoff
+	-$(SIGNOFF) run signoff/rbs_top.toml --out $(BUILD)/signoff/rbs_top
 	-$(MAKE) model-test reset-sim macro-reset
-	-$(MAKE) scan-sim-lane SCAN_LANE_NETLIST=$(BUILD)/signoff/rbs_lane/layout/final.v
-	-$(MAKE) bist-sim flat-timing current-density
+	-$(MAKE) scan-sim SCAN_LANE_NETLIST=$(BUILD)/signoff/rbs_lane/layout/final.v \
+	  SCAN_TOP_NETLIST=$(BUILD)/signoff/rbs_top/layout/final.v
+	-$(MAKE) bist-sim BIST_TOP_NETLIST=$(BUILD)/signoff/rbs_top/layout/final.v \
+	  BIST_LANE_NETLIST=$(BUILD)/signoff/rbs_lane/layout/final.v
+	-$(MAKE) flat-timing current-density
 
 clean:
 	rm -rf $(BUILD)/*

@@ -80,7 +80,13 @@ switch -- $top_mode {
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views leave the clock ports undriven, because
+# write_timing_model would count that driver into every arc.
+if {[info exists ::env(TOP_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports {out*_i* out*_q* out*_valid out*_sof}]
@@ -142,6 +148,15 @@ set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
   scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay  {*}$core_reference -max [expr {0.5 * $core_period}] $core_test_inputs
 set_input_delay  {*}$core_reference -min 0.0 $core_test_inputs
+
+# The flow leaves scan_en free at the core period, while every signed-off
+# mode holds it by case analysis and shift runs all clocks at 40 ns. In the
+# flow alone its paths are bounded to 34 ns, within one shift period, so
+# that repair works on the functional paths and not on the enable's fanout
+# to every scan flop. Naming the port overrides the crossing bounds below.
+if {$top_mode eq "flow"} {
+  set_max_delay 34.0 -from [get_ports scan_en]
+}
 set_output_delay {*}$core_reference -max [expr {0.5 * $core_period}] $core_test_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_test_outputs
 

@@ -13,7 +13,7 @@ The rebanding switch (``rbs_top``) is one hard block per polarization, placed
 between the channelizer and the beamformer, with its eight beam ports on the
 south edge. It contains four lanes (``rbs_lane``, one hardened view placed
 four times), 17 SRAMs and about 86,000 instances, on one supply pair (VDD,
-VSS) at 1.20 V nominal. The outline is 4,480 x 1,765 um as placed, and
+VSS) at 1.20 V nominal. The outline is 4,480 x 1,805 um as placed, and
 the LEF gives the final one. Ports and registers are specified in the
 Rebanding switch interface.
 
@@ -94,8 +94,8 @@ Tap   Edge   VDD landing (um)      VSS landing (um)
 N1    north  x = 765               x = 715
 N2    north  x = 2,265             x = 2,215
 N3    north  x = 3,765             x = 3,715
-W     west   y = 1,627.5           y = 1,602.5
-E     east   y = 1,627.5           y = 1,602.5
+W     west   y = 1,667.5           y = 1,642.5
+E     east   y = 1,667.5           y = 1,642.5
 ===== ====== ===================== =====================
 
 Every landing is at least 6 um wide and takes at least a 3 x 3 array of

@@ -298,11 +298,25 @@ tracks on each of Metal2 and Metal4 for the 22 bits of one output beam.
 A band of rows between the south margin and the lanes holds the port
 buffers. Above the lanes a crossbar corridor holds the crossbar stages, the
 gain and saturation logic, and each output beam's last register at the head
-of its channel. Above each lane stands its bank pair, the lower bank mirrored
-and the upper bank in R0, so that both pin edges face a logic channel of
-60 um that holds the bank write registers and read registers. The north strip
-holds the slot map, the AHB slave, the TAP and the top BIST engines, with the
-AHB, clock, reset and test pins on the north edge.
+of its channel. Above each lane stands its bank pair, back to back and 10 um
+apart. The lower bank stands in R0 with its pins facing south onto the
+corridor, and the upper bank is mirrored with its pins facing north onto the
+north strip. Each bank's write and read registers sit along its pin edge.
+The north strip holds the slot map, the AHB slave, the TAP and the top BIST
+engines, with the AHB, clock, reset and test pins on the north edge.
+
+A bank blocks Metal1 to Metal4, so pins that face a closed channel between
+two banks can leave it only at its two ends. The first top floorplan had
+such a 60 um channel in each pair, and global routing of the placed top
+overflowed by about 25,500 at the channel ends. With the pin edges facing
+open rows the same netlist overflowed by 1,612 in the same ten-round
+judging run, and by 3,600 to 3,900 in the flow's own global route after the
+clock tree. That overflow lay in the crossbar street between lanes 1 and 2
+and in the corridor, where only Metal5 crosses the banks, so the corridor
+and the north strip were each made 20 um taller and the top's global
+routing keeps more of the Metal3 and Metal5 tracks than the lane's. The
+placed top then routed globally without overflow (runs record, top
+routing).
 
 The outline is derived in the following table.
 
@@ -313,14 +327,15 @@ Width                          4,480          30 + 10 + 4 x 1,100 + 10 + 30
 Margin, south                  30             tap landings and pins
 Port band                      40             port buffers
 Lane                           854.28         226 rows, section 2.2
-Crossbar corridor              120            crossbar and gain stages
-Bank pairs                     500            2 x 219.8 + 60
-North strip                    190            slot map 137.0 and rows beside it
+Crossbar corridor              140            crossbar and gain stages
+Bank pairs                     450            2 x 219.8 + 10
+North strip                    260            slot map 137.0 and the upper
+                                              banks' pin rows
 Margin, north                  30             tap landings and pins
-Height                         1,764.28       about 1,765
+Height                         1,804.28       about 1,805
 ============================== ============== =================================
 
-The outline is 4,480 x 1,765 um, which is 2.54 to 1 and 7.9 mm2. The
+The outline is 4,480 x 1,805 um, which is 2.48 to 1 and 8.1 mm2. The
 worst crossbar path runs from lane 0's read registers to the head of the
 channel east of lane 3, about 3.9 mm across and 0.3 mm down.
 
@@ -337,7 +352,7 @@ builder puts macros on their own branch, so their latency is balanced by the
 clock script. Each bank's clock arrives between 0 and 0.6 ns before its read
 registers' clock, and the clock script checks this. The early bank clock
 adds to the bank read path, and the write path into the bank absorbs it
-because the write registers sit in the same 60 um channel.
+because the write registers sit along the same pin edge.
 
 6.2 Resets
 ----------

@@ -11,7 +11,7 @@ TOP_THREADS := 4
 TOP_RTL := $(shell python3 -c 'import glob, json; \
   print(" ".join(f for g in json.load(open("design.json"))["files"] for f in sorted(glob.glob(g))))')
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-lane-views top-check top-timing \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-lane-views top-check top-timing \
         top-grt-placed top-grt-cts top-early top-picture top-ci top-clean top-stamp-force
 
 # ----------------------------------------------------------------------------
@@ -61,14 +61,15 @@ TOP_views_INPUTS     = $(or $(TOP_LANE_SOURCE),$(TOP_LANE_RESULTS)/4_cts.odb) fl
 TOP_synth_INPUTS     = $(TOP_RTL) design.json constraints/rbs_top.sdc $(TOP_LANE_VIEWS)/rbs_lane.lef \
                        "$(TOP_SETTINGS)Sources and views" $(TOP_SETTINGS)Synthesis
 TOP_floorplan_INPUTS = $(addprefix flow/rbs_top/,scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl pdn_post.tcl) \
-                       $(addprefix flow/common/,scan.tcl tracks.tcl fastroute.tcl) $(TOP_LANE_NAMES) \
+                       $(addprefix flow/common/,scan.tcl tracks.tcl) flow/rbs_top/fastroute.tcl $(TOP_LANE_NAMES) \
                        $(TOP_SETTINGS)Floorplan "$(TOP_SETTINGS)Power grid" $(TOP_SETTINGS)Scan
 TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_order.txt read_registers.tcl place_checks.tcl) \
                        $(addprefix flow/common/,scan.tcl checks.tcl) \
                        $(TOP_SETTINGS)Scan "$(TOP_SETTINGS)Pins and placement"
 TOP_cts_INPUTS       = $(addprefix flow/rbs_top/,cts_pre.tcl cts_post.tcl) constraints/rbs_top.sdc \
                        "$(TOP_SETTINGS)Clock tree"
-TOP_grt_INPUTS       = flow/common/fastroute.tcl $(TOP_SETTINGS)Routing
+TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/antenna_diodes.tcl $(TOP_SETTINGS)Routing
+TOP_route_INPUTS     = $(TOP_SETTINGS)Routing
 
 $(TOP_STAMPS)/%.hash: top-stamp-force
 	+@flow/common/stamp.sh $@ $(TOP_$*_INPUTS)
@@ -107,11 +108,41 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.hash
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS) do-5_1_grt
 
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report extracts, writes the netlist and DEF, and streams the GDS.
+$(TOP_BUILD)/final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is written in a session of its own, as for the lane.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_handoff_INPUTS = flow/rbs_top/views.tcl flow/common/abstract.tcl constraints/rbs_top.sdc
+
+$(TOP_VIEWS)/rbs_top.lef: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/handoff.hash
+	mkdir -p $(TOP_VIEWS)
+	$(foreach corner,slow typ fast,$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/rbs_top/views.tcl) \
+	  RUN_LOG_NAME_STEM=7_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(abspath $(TOP_VIEWS)) &&) true
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/rbs_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/rbs_top.spef
+	cp constraints/rbs_top.sdc $(TOP_VIEWS)/rbs_top.sdc
+	ln -sf $(abspath $(TOP_BUILD))/final.gds $(TOP_VIEWS)/rbs_top.gds
+
+top-views: $(TOP_VIEWS)/rbs_top.lef
+
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -126,7 +157,8 @@ TOP_CHECK_SETTINGS = \
   CHECK_BLOCKS=rbs_lane CHECK_CHANNEL_MAX=30 \
   CHECK_SOUTH_ORDER='in0_* out0_* in1_* out1_* in2_* out2_* in3_* out3_*' \
   CHECK_PIN_SIDES='in*:south out*:south ahb_*:north core_*:north hclk:north hresetn:north jtag_*:north test_mode:north scan_*:north' \
-  CHECK_LAYERS='Metal1 Metal5'
+  CHECK_LAYERS='Metal1 Metal5' \
+  CHECK_SCAN_CHAINS=4 CHECK_SCAN_FIRST=16 CHECK_SCAN_BALANCED='16 17 18' CHECK_SCAN_BALANCE=10
 
 top-check: $(TOP_RESULTS)/3_place.odb
 	$(TOP_CHECK_SETTINGS) openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl

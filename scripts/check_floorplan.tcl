@@ -379,14 +379,15 @@ set chains [setting CHECK_SCAN_CHAINS]
 if {$chains ne ""} {
   set in_format  [setting CHECK_SCAN_IN {scan_in[%d]}]
   set out_format [setting CHECK_SCAN_OUT {scan_out[%d]}]
-  set lengths {}
+  set first [setting CHECK_SCAN_FIRST 0]
+  set lengths [dict create]
   set seen [dict create]
   set broken {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
+  for {set chain $first} {$chain < $first + $chains} {incr chain} {
     set port [$block findBTerm [format $in_format $chain]]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       lappend broken "chain $chain has no [format $in_format $chain]"
-      lappend lengths 0
+      dict set lengths $chain 0
       continue
     }
     set length 0
@@ -416,7 +417,7 @@ if {$chains ne ""} {
       incr length
       set next [scan_successors [[$last findITerm Q] getNet]]
     }
-    lappend lengths $length
+    dict set lengths $chain $length
   }
 
   set total 0
@@ -425,20 +426,31 @@ if {$chains ne ""} {
       incr total
     }
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
+  # Chains of one domain are balanced against each other
+  set balanced [setting CHECK_SCAN_BALANCED [dict keys $lengths]]
+  set compared [lmap chain $balanced {expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}}]
+  set longest [tcl::mathfunc::max {*}$compared]
+  set shortest [tcl::mathfunc::min {*}$compared]
   set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
   set balance [setting CHECK_SCAN_BALANCE 10]
   verdict scan/chains [expr {[llength $broken] == 0 && [dict size $seen] == $total && $total > 0}] \
-    "$chains chains of $lengths flops, [dict size $seen] of $total scan flops on a chain [lrange $broken 0 2]"
+    "$chains chains of [dict values $lengths] flops, [dict size $seen] of $total scan flops on a chain [lrange $broken 0 2]"
+
+  # One clock domain a chain
   set roots [dict create]
-  foreach name [dict keys $seen] {
-    dict incr roots [clock_root [$block findInst $name]]
+  dict for {name chain} $seen {
+    dict set roots $chain [clock_root [$block findInst $name]] 1
   }
-  verdict scan/clock [expr {[dict size $roots] == 1 && [lindex [dict keys $roots] 0] ne ""}] \
-    "chained flops by clock port: $roots"
+  set mixed {}
+  dict for {chain clocks} $roots {
+    if {[dict size $clocks] != 1 || [lindex [dict keys $clocks] 0] eq ""} {
+      lappend mixed "chain $chain: [dict keys $clocks]"
+    }
+  }
+  verdict scan/clock [expr {[llength $mixed] == 0 && [dict size $roots] > 0}] \
+    "clock ports by chain: [dict map {chain clocks} $roots {dict keys $clocks}] [lrange $mixed 0 2]"
   verdict scan/balance [expr {$spread <= $balance}] \
-    [format "longest %d, shortest %d, %.1f%% apart (at most %s%%)" $longest $shortest $spread $balance]
+    [format "chains %s: longest %d, shortest %d, %.1f%% apart (at most %s%%)" $balanced $longest $shortest $spread $balance]
 } else {
   lappend skipped scan
 }

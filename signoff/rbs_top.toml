@@ -54,14 +54,14 @@ sdc = ["constraints/rbs_top.sdc"]
 # Each rail enters at five taps: three on the north edge, at one sixth, one
 # half and five sixths of the width, and one on each of the east and west
 # edges 150 um below the north corners. Points lie on the tap stubs that
-# flow/rbs_top/pdn_post.tcl draws to the die edge, for a die 1,765 um tall
+# flow/rbs_top/pdn_post.tcl draws to the die edge, for a die 1,805 um tall
 # on a lane of 854.28 um, and move with the lane's height.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 765.0, 1764.0], ["TopMetal1", 2265.0, 1764.0], ["TopMetal1", 3765.0, 1764.0],
-               ["TopMetal2", 1.0, 1627.5], ["TopMetal2", 4479.0, 1627.5]]
-sources.VSS = [["TopMetal1", 715.0, 1764.0], ["TopMetal1", 2215.0, 1764.0], ["TopMetal1", 3715.0, 1764.0],
-               ["TopMetal2", 1.0, 1602.5], ["TopMetal2", 4479.0, 1602.5]]
+sources.VDD = [["TopMetal1", 765.0, 1804.0], ["TopMetal1", 2265.0, 1804.0], ["TopMetal1", 3765.0, 1804.0],
+               ["TopMetal2", 1.0, 1667.5], ["TopMetal2", 4479.0, 1667.5]]
+sources.VSS = [["TopMetal1", 715.0, 1804.0], ["TopMetal1", 2215.0, 1804.0], ["TopMetal1", 3715.0, 1804.0],
+               ["TopMetal2", 1.0, 1642.5], ["TopMetal2", 4479.0, 1642.5]]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -80,9 +80,15 @@ reason = "the top's three core chains and its fabric chain are stitched after gl
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn", "jtag_trst_n"]
+from = ["core_rst_n"]
 modes = ["func", "mbist"]
-reason = "each raw reset reaches only reset synchronizers, which assert at once and release on their own clock"
+reason = "the raw core reset reaches only reset synchronizers, which assert at once and release on core_clk and hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "jtag_trst_n"]
+modes = ["func", "mbist"]
+reason = "the bus and test resets are released by their systems on a rising edge of hclk and jtag_tck (interface, section 5.1), so they clear their own domains directly; hresetn also enters the crossing reset synchronizers, with core_rst_n, and the fabric reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -3,8 +3,8 @@
 # ============================================================================
 
 SIGNOFF_CHECKS_BUILD ?= build/checks2
-LANE_SIGNOFF_RUN     ?= build/rbs_lane/signoff
-TOP_SIGNOFF_RUN      ?= build/rbs_top/signoff
+LANE_SIGNOFF_RUN     ?= build/signoff/rbs_lane
+TOP_SIGNOFF_RUN      ?= build/signoff/rbs_top
 
 .PHONY: flat-timing current-density
 

@@ -63,14 +63,14 @@ export REMOVE_ABC_BUFFERS     = 1
 
 # Width: ring 30 um a side, 10 um of margin a side and four lane pitches of
 # 1,100 um, each a lane and its 30 um channel. Height: ring, port band
-# (40 um), lane, crossbar corridor (120 um), bank pair (two banks of
-# 219.77 um and a 60 um channel) and north strip (190 um).
+# (40 um), lane, crossbar corridor (140 um), bank pair (two banks of
+# 219.77 um back to back, 10 um apart) and north strip (260 um).
 export TOP_RING         = 30
 export TOP_PORT_BAND    = 40
-export TOP_CORRIDOR     = 120
-export TOP_BANK_CHANNEL = 60
-export TOP_BANK_PAIR    = 500
-export TOP_NORTH_STRIP  = 190
+export TOP_CORRIDOR     = 140
+export TOP_BANK_GAP     = 10
+export TOP_BANK_PAIR    = 450
+export TOP_NORTH_STRIP  = 260
 export TOP_WIDTH        = 4480
 export TOP_HEIGHT      := $(shell awk 'BEGIN { h = 2 * $(TOP_RING) + $(TOP_PORT_BAND) + $(LANE_HEIGHT) + $(TOP_CORRIDOR) \
   + $(TOP_BANK_PAIR) + $(TOP_NORTH_STRIP); print (h == int(h)) ? h : int(h) + 1 }')
@@ -81,7 +81,7 @@ export MACRO_HALO          = 4
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/rows.tcl
 export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl
-export FASTROUTE_TCL       = $(COMMON_FLOW)/fastroute.tcl
+export FASTROUTE_TCL       = $(TOP_FLOW)/fastroute.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -133,9 +133,10 @@ export ENABLE_DPO = 0
 # Liberty's fanout limit of 8 binds the tree too. The SRAM clock pins are
 # taken off the tree while it is built, and each is hung on it by hand
 # between 0 and 0.6 ns ahead of its read registers.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+# The tree is built without its non-default rules, because global routing
+# dropped them one net at a time and restarted its rounds after each.
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                              -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/cts_post.tcl
 export MACRO_CLOCK_TARGET   = 0.30
@@ -151,4 +152,10 @@ export HOLD_SLACK_MARGIN      = 0.10
 # Routing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill only, because the decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -64,16 +64,15 @@ set core_north [microns [$core yMax]]
 # Rows of the floorplan, south to north
 # ----------------------------------------------------------------------------
 
-# Port band, lanes, crossbar corridor, lower bank, bank channel, upper bank,
-# north strip. Macro origins sit on the 0.48 um tracks of Metal1, Metal3
-# and Metal5 in y.
-set port_band    $::env(TOP_PORT_BAND)
-set corridor     $::env(TOP_CORRIDOR)
-set bank_channel $::env(TOP_BANK_CHANNEL)
+# Port band, lanes, crossbar corridor, lower bank, upper bank, north strip.
+# Macro origins sit on the 0.48 um tracks of Metal1, Metal3 and Metal5 in y.
+set port_band $::env(TOP_PORT_BAND)
+set corridor  $::env(TOP_CORRIDOR)
+set bank_gap  $::env(TOP_BANK_GAP)
 
 set lane_y      [on_track [expr {$core_south + $port_band}] 0.48]
 set bank_low_y  [on_track [expr {$lane_y + $lane_height + $corridor}] 0.48]
-set bank_high_y [on_track [expr {$bank_low_y + $bank_height + $bank_channel}] 0.48]
+set bank_high_y [on_track [expr {$bank_low_y + $bank_height + $bank_gap}] 0.48]
 set map_y       [on_track [expr {$core_north - $map_height - 0.24}] 0.48]
 
 # ----------------------------------------------------------------------------
@@ -98,16 +97,18 @@ foreach inst $lanes {
 # Bank pairs
 # ----------------------------------------------------------------------------
 
-# Banks 2L and 2L+1 stand centred over lane L. The lower one is mirrored so
-# that its pins face north, and the upper one in R0 faces south, so both
-# open onto the channel between them.
+# Banks 2L and 2L+1 stand centred over lane L, back to back. The lower one
+# faces south onto the corridor and the upper one, mirrored, faces north
+# onto the north strip. Pins that faced a shared channel between the two
+# could leave it only at its ends, since a bank blocks Metal1 to Metal4, and
+# global routing overflowed there.
 foreach inst $banks {
   lassign [name_indices $inst] lane side
   set x [on_track [expr {$lane_x0 + $lane * $lane_pitch + ($lane_width - $bank_width) / 2.0}] 0.42]
   if {$side == 0} {
-    place_fixed $inst $x $bank_low_y MX
+    place_fixed $inst $x $bank_low_y R0
   } else {
-    place_fixed $inst $x $bank_high_y R0
+    place_fixed $inst $x $bank_high_y MX
   }
 }
 
@@ -136,7 +137,7 @@ foreach inst $banks {
   set box [$inst getBBox]
   set x0 [microns [$box xMin]]
   set x1 [microns [$box xMax]]
-  if {$side == 0} {
+  if {[$inst getOrient] eq "MX"} {
     set y0 [microns [$box yMax]]
     set y1 [expr {$y0 + $pin_strip}]
   } else {
