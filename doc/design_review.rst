@@ -175,3 +175,13 @@ top.
 
 The interface references are to sections of the Rebanding switch interface,
 and the plan references to the Rebanding switch specification.
+
+2 Open question
+===============
+
+The interface does not state whether a core reset stops a BIST that the
+TAP holds active. In a probe outside the bench, a core and fabric reset
+together during BIST, with the TAP's BIST instruction still selected, left
+the design taking a slot map read in the first ``hclk`` cycle after the
+release, and the status register then showed BIST as not active. Whether
+that is the intended outcome is not decided, and no bench run covers it.

@@ -1,6 +1,9 @@
 include = "signoff/rbs_top.limits.toml"
 design = "design.json"
 
+# The top takes several times a block's tool times in extraction and DRC.
+patience = 3
+
 # Views of the hardened lane. Before the lane flow has written them from its
 # routed database, -D lane_views=build/rbs_top/lane_views names the top's own
 # views of the placed lane.

@@ -35,7 +35,7 @@ LANE_TYP_LIB  ?= $(wildcard $(LANE_VIEWS)/rbs_lane_typ.lib)
 LANE_HEIGHT   := $(shell awk '/^ *SIZE/ { print $$4; exit }' $(LANE_LEF) 2>/dev/null)
 
 export ADDITIONAL_LEFS      := $(foreach m,$(SRAM_MACROS),$(call sram_view,$(m),lef,.lef)) $(LANE_LEF)
-export ADDITIONAL_GDS       := $(foreach m,$(SRAM_MACROS),$(call sram_view,$(m),gds,.gds))
+export ADDITIONAL_GDS       := $(foreach m,$(SRAM_MACROS),$(call sram_view,$(m),gds,.gds)) $(LANE_VIEWS)/rbs_lane.gds
 export ADDITIONAL_SLOW_LIBS := $(foreach m,$(SRAM_MACROS),$(call sram_view,$(m),lib,_slow_1p08V_125C.lib)) $(LANE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS := $(foreach m,$(SRAM_MACROS),$(call sram_view,$(m),lib,_fast_1p32V_m55C.lib)) $(LANE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS  := $(foreach m,$(SRAM_MACROS),$(call sram_view,$(m),lib,_typ_1p20V_25C.lib)) $(LANE_TYP_LIB)
