@@ -266,7 +266,9 @@ word-aligned addresses are accepted. Every other transfer gets a two-cycle
 ERROR response. A refused access gets an ERROR response and changes nothing.
 Reads of a refused access return zero. The slave may insert wait states on
 any transfer, and it always does for an access that crosses to the core
-domain, until the core side has answered.
+domain, until the core side has answered. Every beat of a burst is taken as
+a single transfer, NONSEQ and SEQ are handled alike, and protection is not
+checked, so ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read.
 
 3.2 Address map
 ---------------

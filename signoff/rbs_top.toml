@@ -35,6 +35,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every beat as a single transfer, handles NONSEQ and SEQ alike and checks no protection (interface, section 3.1)"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -103,8 +112,8 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives each 
 scheme = "synchroniser"
 from = ["u_crossing.request_toggle", "u_crossing.acknowledge_toggle", "u_report.send_toggle",
         "u_report.receive_toggle", "u_bist.mode", "u_bist.done", "u_bist.fail",
-        "u_tap.bist_active", "u_tap.bist_start_toggle", "core_reset_n"]
-reason = "request and acknowledge toggles, the page report toggles, the BIST levels and status, and the core reset state each pass an rbs_sync"
+        "u_tap.bist_active", "u_tap.bist_start_toggle", "u_resets.u_core.release2"]
+reason = "request and acknowledge toggles, the page report toggles, the BIST levels and status, and the core reset state (the core reset synchronizer's last stage) each pass an rbs_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -53,10 +53,23 @@ module rbs_top_tb;
   logic core_clk    = 1'b0;
   logic hclk        = 1'b0;
   logic jtag_tck    = 1'b0;
-  logic core_rst_n  = 1'b0;
-  logic hresetn     = 1'b0;
-  logic jtag_trst_n = 1'b0;
+  logic core_rst_n  = 1'b1;
+  logic hresetn     = 1'b1;
+  logic jtag_trst_n = 1'b1;
   real  core_period = 8.51;
+
+  // The resets assert 1 ns after power-up, an edge that the cell models'
+  // asynchronous clears see. Held low from time zero, a cleared flop of the
+  // netlist keeps its random start value until the first clock edge. For
+  // the same reason test_mode bypasses the reset synchronizers until 2 ns,
+  // so that the edge also reaches each lane, whose assertions would
+  // otherwise run from a random start on the first core_clk edge.
+  logic test_mode = 1'b1;
+
+  initial begin
+    #1 {core_rst_n, hresetn, jtag_trst_n} = 3'b000;
+    #1 test_mode = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -166,7 +179,7 @@ module rbs_top_tb;
     .jtag_tms      (jtag_tms),
     .jtag_tdi      (jtag_tdi),
     .jtag_tdo      (jtag_tdo),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (20'h0),
     .scan_out      (scan_out)
