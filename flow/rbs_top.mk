@@ -7,7 +7,7 @@ TOP_WORK    := $(abspath $(TOP_BUILD))/orfs
 TOP_CONFIG  := $(abspath flow/rbs_top/config.mk)
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rbs_top/base
 TOP_STAMPS  := $(TOP_BUILD)/stamps
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_RTL := $(shell python3 -c 'import glob, json; \
   print(" ".join(f for g in json.load(open("design.json"))["files"] for f in sorted(glob.glob(g))))')
 

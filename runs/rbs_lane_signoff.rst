@@ -7,7 +7,7 @@ Lane sign-off
 ===========================
 
 The routed lane was judged with ``signoff run signoff/rbs_lane.toml --out
-build/rbs_lane/signoff``, every check, mode and corner, on the final database
+build/signoff/rbs_lane``, every check, mode and corner, on the final database
 and GDS of ``make lane-final``. Timing is from sign-off's own extraction,
 with maximum RC at the slow corner and minimum RC at the fast one, 5% derate
 and the committed constraints.
@@ -132,3 +132,27 @@ chains (611 and 612 flops) intact after 676 shift cycles. The BIST
 simulation on the final netlist needs the top's netlist and was not run. Four mutants in control logic
 survive (the coefficient SRAM's enable and the March engine's element
 counter) and stay listed by the mutants check, which passes.
+
+3 Rebuilt lane
+==============
+
+The lane was built again from a clean checkout on a new machine
+(``make lane-final lane-views``, RTL of commit 9d347cf, settings of commit
+cdd376d) and judged with ``signoff run signoff/rbs_lane.toml --record``,
+every check, mode and corner. It passed again, with the figures of the
+following table, which runs/signoff.csv holds.
+
+============================== ===================
+Figure                         Value
+============================== ===================
+Setup slack, worst mode        +0.235 ns
+Hold slack, worst mode         +0.020 ns
+Power (workload)               28.46 mW
+Standard-cell area             378,985 um2
+Wire length                    873,260 um
+============================== ===================
+
+Hold came out 25 ps below the earlier build's, with the same RTL and
+settings on another machine, so the flow does not repeat exactly across
+machines. The abstract of this build is written with its pin access opened
+(top routing record, section 5).

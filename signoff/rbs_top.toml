@@ -9,11 +9,12 @@ patience = 3
 # views of the placed lane.
 [vars]
 lane_views = "build/rbs_lane/views"
+top_build = "build/rbs_top"
 
 [files]
-synth = "build/rbs_top/synth.v"
-odb = "build/rbs_top/final.odb"
-gds = "build/rbs_top/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -117,6 +117,14 @@ export IO_PLACER_V            = Metal4
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 
+# The first whole sign-off run of the routed top found 101 pins over their
+# slew limit and 36 drivers over their load limit, which the flow's own
+# estimates had passed: sign-off scales capacitance by 1.12 at the slow
+# corner and counts the diodes across the lane edges as load. Repair works
+# to 70% of each limit.
+export CAP_MARGIN             = 30
+export SLEW_MARGIN            = 30
+
 # Routability inflation made the placer diverge in the bank pin regions
 # (GPL-0307), and global routing of the top shows little congestion.
 export GPL_ROUTABILITY_DRIVEN = 0
