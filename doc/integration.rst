@@ -18,7 +18,9 @@ the LEF gives the final one. Ports and registers are specified in the
 Rebanding switch interface.
 
 The hand-off views are listed in the following table. ``make handoff`` builds
-them from the routed databases of both levels.
+them from the routed databases of both levels into ``build/handoff``, one
+folder a level, with a checksum list. Each Liberty view is written in a
+session of its own, with the clock ports undriven.
 
 =========== ========================================== ============================
 View        Content                                    Corners or modes
@@ -35,6 +37,8 @@ Netlist     Verilog, with ``rbs_lane`` kept as a       n/a
 SPEF        Parasitics of the top and of the lane      n/a
 SDC         Clocks, port budgets and crossing paths    ``func``, ``shift``,
                                                        ``mbist``
+Pin order   Edge, order, layer and centre of every     n/a
+            pin, supply straps and taps last
 =========== ========================================== ============================
 
 The SRAMs' own LEF and Liberty views come from the IHP SG13G2 kit and are not

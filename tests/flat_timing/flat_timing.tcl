@@ -221,6 +221,13 @@ say [format "%-8s %12.3f %12.3f" hold  $hold_slack  $hold_tns]
 if {$setup_slack < 0} { fail "setup slack [format %.3f $setup_slack] ns" }
 if {$hold_slack < 0}  { fail "hold slack [format %.3f $hold_slack] ns" }
 
+# Worst endpoints anywhere
+foreach {check side} {setup max hold min} {
+  say ""
+  say "Worst $check endpoints"
+  say [captured report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end]
+}
+
 # ----------------------------------------------------------------------------
 # Paths across lane boundaries
 # ----------------------------------------------------------------------------
