@@ -20,10 +20,12 @@ here passes in sign-off's bench check (run record Function checks). The
 floorplan check passes on the placed lane and top. The lane's clock check
 puts both SRAM clocks 0.26 ns ahead of their read registers, and the top's
 clock tree hangs every bank 0.15 to 0.50 ns ahead of its read registers,
-inside the 0 to 0.6 ns window of R10. The current density check passes on
-the lane's sign-off run. Flat timing and the top's current density need the
-routed top, which does not exist yet, so R9 and R10 are still open at the
-top.
+inside the 0 to 0.6 ns window of R10 (0.14 to 0.49 ns in the routed top's
+run E). The current density check passes on the sign-off runs of both
+levels, the top's worst element at 54.4% of the LEF limit at 1.25 times the
+workload current (R9). Flat timing of the routed top misses by 0.008 ns
+setup and 0.058 ns hold on two top endpoints, and meets on every path across
+a lane boundary (top routing record).
 
 .. list-table::
    :header-rows: 1

@@ -31,10 +31,17 @@ top_grt_place5  9d347cf rbs_top   global route --       --      --       25537 -
 top_cts5        9d347cf rbs_top   clock tree   0.101    0.000   0.094    --    --           407,400
 top_place6      9d347cf rbs_top   placement    0.947    0.000   -0.246   --    --           353,561
 top_cts6        9d347cf rbs_top   clock tree   0.412    0.000   0.099    --    --           405,665
+lane_rebuild    cdd376d rbs_lane  sign-off     +0.235   0.000   +0.020   0     0            378,985
+top_grt_A       9098633 rbs_top   global route -0.072   --      --       5150  --           --
+top_grt_B       9098633 rbs_top   global route --       --      --       3878  --           --
+top_route_C     f136aea rbs_top   sign-off     -0.382   --      -0.030   0     not ended    --
+top_route_E     18e88b3 rbs_top   sign-off     -0.008   -0.008  +0.031   0     98 (TV1)     415,160
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
 ``rbs_lane_route.rst``, ``rbs_lane_signoff.rst``, ``rbs_top_early.rst``,
-``rbs_top_place.rst`` and ``function.rst`` (benches, coverage and mutants).
+``rbs_top_place.rst``, ``rbs_top_route.rst`` and ``function.rst`` (benches,
+coverage and mutants). Run A's setup figure is mode ``func`` after the
+clock tree with placement parasitics, since it was not routed.
 The lane's routed rows give sign-off's own figures, with hold at the worst
 corner.

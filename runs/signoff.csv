@@ -14,3 +14,14 @@ rbs_lane,setup_slack_ns,0.23482
 rbs_lane,synth_cells,19953
 rbs_lane,timed_endpoints,18728
 rbs_lane,wire_length_um,873262
+rbs_top,bench_samples_per_cycle,1
+rbs_top,bench_traffic_end_ns,323231
+rbs_top,bench_traffic_start_ns,235190
+rbs_top,cell_area_um2,415156
+rbs_top,core_area_um2,7.70109e+06
+rbs_top,die_area_um2,8.0864e+06
+rbs_top,hold_slack_ns,0.031295
+rbs_top,period_ns,8.51
+rbs_top,power_mw,143.091
+rbs_top,setup_slack_ns,-0.007559
+rbs_top,wire_length_um,2.80366e+06
