@@ -217,10 +217,10 @@ lines of the result:
 
 Lock, design, size, structure, equiv, rtl, bench, gatesim, coverage,
 crossings, placement, antenna, grid, parasitics, corners, power, routing,
-constrained, exceptions, sdc, macros, ir and lvs passed. The drc check had
-not ended when this record was written: two of its nine rule decks (extra
-rules 0 and 4) were still running after 95 minutes, so the run's last
-lines (levels, goals) are not known either. The back-end deck had found 98
+constrained, exceptions, sdc, macros, ir and lvs passed. The drc check did
+not end: two of its nine rule decks (extra rules 0 and 4) were still
+running after 130 minutes and the run was stopped there, so its last lines
+(levels, goals) are not known either. The back-end deck had found 98
 markers on TopVia1, all at the east end of a bank (x = 923, 2,022, 3,122
 and 4,223 um) at y = 1,194 and 1,504 um, where a Metal5 strap of the SRAM
 grid, which runs 2 um past the bank, ends partly under the VSS TopMetal1

@@ -58,7 +58,8 @@ These items stand in `signoff/pending` with their figures:
 - top clock slew: 159.7 ps against 150 ps on 2 clock pins;
 - top DRC: 98 markers (TV1.a, TV1.b) on TopVia1 where each bank's Metal5
   straps end partly under a TopMetal1 strap, at the east end of every bank;
-  two of the nine rule decks had not finished when this was written;
+  two of the nine rule decks had not finished after 130 minutes and were
+  stopped;
 - top mutants: 23 of 30 against a bar of 26 (three need a faulty memory
   model);
 - flat timing: the setup miss above and a hold miss of -0.058 ns at the
