@@ -596,3 +596,17 @@ to GDS and runs the command and the own scripts. The design is signed off
 when one such run passes at both levels. Figures that rest on an abstract or
 typical-only SRAM model are marked as estimates, and the results of every run
 are recorded with the runs.
+
+10 Record of changes
+====================
+
+Changes to the design after its first full pass are listed in the following
+table.
+
+========== ====================================================================
+Commit     Change
+========== ====================================================================
+9d347cf    RTL freeze. Later RTL changes need a reason from a report, a review
+           finding or a failing test, named in the commit and in the run
+           record that follows it.
+========== ====================================================================

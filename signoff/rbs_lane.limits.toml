@@ -35,3 +35,8 @@ max = 0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline at the specified 53% lane utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 915000

@@ -72,3 +72,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline of four lanes in a row at 30 um channels and about 2.5:1, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8100000

@@ -19,6 +19,10 @@ route or antenna violation, and its whole sign-off run passes every check
 but the few listed under Open below. Both benches pass with one output
 sample per beam per cycle.
 
+The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message and
+in the run record that follows it.
+
 ## Targets and results
 
 The targets are the specification's; figures come from the runs named, which
