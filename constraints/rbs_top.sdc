@@ -174,15 +174,27 @@ set_output_delay {*}$test_reference -clock_fall -max [expr {0.5 * $test_period}]
 set_output_delay {*}$test_reference -clock_fall -min 0.0 [get_ports jtag_tdo]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through its domain's
-# synchronizer, or straight to the registers when test_mode bypasses it. The
-# path is bounded to one core period and takes no hold check.
-set reset_ports [get_ports {core_rst_n hresetn jtag_trst_n}]
-set_max_delay 8.5 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# The core reset reaches only synchronizers, which assert at once and
+# release on core_clk, or the registers directly when test_mode bypasses
+# them. Its path is bounded to one core period and takes no hold check.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The system releases hresetn on a rising edge of hclk and jtag_trst_n on
+# one of jtag_tck, and both clear their domains directly. Each is timed as
+# an input of its own clock, so recovery and removal are checked at every
+# register that it clears. hresetn also enters the crossing reset
+# synchronizers on core_clk, which the crossing bounds below cover.
+set_input_delay  {*}$fabric_reference -max $ahb_budget [get_ports hresetn]
+set_input_delay  {*}$fabric_reference -min 0.0         [get_ports hresetn]
+
+# TDO is cleared too, and it is clocked on the falling edge, half a period
+# after the release. The system gets a quarter of the period.
+set_input_delay  {*}$test_reference -max [expr {0.25 * $test_period}] [get_ports jtag_trst_n]
+set_input_delay  {*}$test_reference -min 0.0 [get_ports jtag_trst_n]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -12,7 +12,8 @@ Rebanding switch design review
 The plan was reviewed before design work against the requirements alone.
 Each finding was shown with a failing case worked through the plan, and the
 plan or the Rebanding switch interface was changed as stated. Findings R1 to
-R10 come from the first review and S1 to S5 from a second set of cases.
+R10 come from the first review, S1 to S5 from a second set of cases, and
+S6 from the reset constraints of the first full pass.
 
 The findings are listed in the following table. Lane and top bench runs
 are given by their ``+test`` name. Every bench run and RTL assertion named
@@ -174,6 +175,21 @@ a lane boundary (top routing record).
        starts, and the pending flag is derived from the core's report, so
        it clears (interface 5.3).
      - top ``bist``
+   * - S6
+     - ``hresetn`` and ``jtag_trst_n`` are released by the system on a
+       rising edge of their clocks and clear their domains directly, but
+       the constraints bounded them with a maximum delay that ignored clock
+       latency and took no hold check, so removal was never checked. A
+       release that arrives with the clock edge at a register whose clock
+       is late by the tree's insertion delay could be taken on that edge
+       at one register and on the next at another.
+     - serious
+     - Each is now an input of its own clock, at the AHB budget of 9 ns
+       for ``hresetn`` and a quarter of the ``jtag_tck`` period for
+       ``jtag_trst_n`` (TDO is cleared too, on the falling edge), so that
+       recovery and removal are timed at every register they clear.
+       ``core_rst_n`` reaches only synchronizers and keeps its bound.
+     - sign-off timing of the top, every mode and corner
 
 The interface references are to sections of the Rebanding switch interface,
 and the plan references to the Rebanding switch specification.

@@ -60,10 +60,10 @@ TOP_views_INPUTS     = $(or $(TOP_LANE_SOURCE),$(TOP_LANE_RESULTS)/4_cts.odb) fl
                        constraints/rbs_lane.sdc
 TOP_synth_INPUTS     = $(TOP_RTL) design.json constraints/rbs_top.sdc $(TOP_LANE_VIEWS)/rbs_lane.lef \
                        "$(TOP_SETTINGS)Sources and views" $(TOP_SETTINGS)Synthesis
-TOP_floorplan_INPUTS = $(addprefix flow/rbs_top/,scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl pdn_post.tcl) \
+TOP_floorplan_INPUTS = $(addprefix flow/rbs_top/,scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl pdn_post.tcl parasitics.tcl) \
                        $(addprefix flow/common/,scan.tcl tracks.tcl) flow/rbs_top/fastroute.tcl $(TOP_LANE_NAMES) \
                        $(TOP_SETTINGS)Floorplan "$(TOP_SETTINGS)Power grid" $(TOP_SETTINGS)Scan
-TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_order.txt read_registers.tcl place_checks.tcl) \
+TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_order.txt read_registers.tcl place_checks.tcl resize_pre.tcl) \
                        $(addprefix flow/common/,scan.tcl checks.tcl) \
                        $(TOP_SETTINGS)Scan "$(TOP_SETTINGS)Pins and placement"
 TOP_cts_INPUTS       = $(addprefix flow/rbs_top/,cts_pre.tcl cts_post.tcl) constraints/rbs_top.sdc \

@@ -45,6 +45,15 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave takes every beat as a single transfer, handles NONSEQ and SEQ alike and checks no protection (interface, section 3.1)"
 
 # ----------------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------------
+
+# The kit's main rules only, as a release run of over 10,000 cells takes
+# them. The two extra decks had not finished on the top after 130 minutes.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -81,6 +81,9 @@ export MACRO_HALO          = 4
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/rows.tcl
 export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl
+
+# Wire RC for every estimate, fitted to sign-off's extraction of this die
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 export FASTROUTE_TCL       = $(TOP_FLOW)/fastroute.tcl
 
 export MIN_ROUTING_LAYER = Metal2
@@ -108,6 +111,7 @@ export PIN_ORDER              = $(TOP_FLOW)/pin_order.txt
 export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/read_registers.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_checks.tcl
+export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize_pre.tcl
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal4
 
@@ -154,6 +158,7 @@ export MACRO_CLOCK_WINDOW   = 0.0 0.6
 # the constraints have been read again. The hold margin covers the step from
 # the flow's estimate to sign-off's fast corner with minimum RC.
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.10
 
 # ----------------------------------------------------------------------------

@@ -101,22 +101,29 @@ proc net_loads {net} {
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM is hung on the tree net whose arrival comes closest to
-# MACRO_CLOCK_TARGET ns ahead of the mean of its read registers, among nets
-# with room for its clock pins under the fanout limit of 8. A near net is
-# preferred, at 1 ps per um. The measured arrival must fall 0.1 ns inside
-# the window.
+# Each SRAM gets its own clock buffer beside its pin strip, so that its
+# pins see a sharp edge and the uncommon part of its clock path ends at a
+# short wire. The buffer is hung on the tree net whose arrival comes closest
+# to MACRO_CLOCK_TARGET ns ahead of the mean of the SRAM's read registers,
+# among nets with room for one more load under the fanout limit of 8. A near
+# net is preferred, at 1 ps per um. The measured arrival must fall 0.1 ns
+# inside the window.
 set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
 set root   [[$block findBTerm core_clk] getNet]
 set tree   [tree_nets $root]
 set target $::env(MACRO_CLOCK_TARGET)
 lassign $::env(MACRO_CLOCK_WINDOW) window_min window_max
+set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo          [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 set by_macro [dict create]
 foreach entry $::top_macro_clock_pins {
   dict lappend by_macro [lindex $entry 0] [lindex $entry 1]
 }
 
+set count 0
 dict for {macro_name pins} $by_macro {
   set macro   [$block findInst $macro_name]
   set readers [read_register_clocks $macro]
@@ -125,41 +132,57 @@ dict for {macro_name pins} $by_macro {
   }
   set reader_mean [mean [lmap pin $readers {clock_arrival $pin}]]
   set wanted [expr {$reader_mean - $target}]
+
+  # Local driver on the pin side of the macro, outside its halo
   lassign [lrange [[$macro findITerm [lindex $pins 0]] getAvgXY] 1 2] pin_x pin_y
+  set box [$macro getBBox]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set driver_y [expr {[$box yMin] - $halo - 2 * $row_height}]
+  } else {
+    set driver_y [expr {[$box yMax] + $halo + $row_height}]
+  }
+  set driver [odb::dbInst_create $block $driver_master clkbuf_macro_$count]
+  $driver setLocation $pin_x $driver_y
+  $driver setPlacementStatus PLACED
+  set local_net [odb::dbNet_create $block clk_macro_$count]
+  $local_net setSigType CLOCK
+  [$driver findITerm X] connect $local_net
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $local_net
+  }
+  set driver_input [$driver findITerm A]
+  set driver_name  [$driver getName]
+  incr count
 
   set ranked {}
   foreach net $tree {
-    if {[net_loads $net] + [llength $pins] > 8} {
+    if {[net_loads $net] + 1 > 8} {
       continue
     }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
+    set source [net_driver $net]
+    if {$source eq ""} {
       continue
     }
-    lassign [lrange [$driver getAvgXY] 1 2] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set source [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set estimate [expr {[clock_arrival $source] + 0.0002 * $distance}]
+    lassign [lrange [$source getAvgXY] 1 2] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $driver_y)}]]
+    set source [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    set estimate [expr {[clock_arrival $source] + 0.0002 * $distance + 0.1}]
     lappend ranked [list [expr {abs($estimate - $wanted) + 0.001 * $distance}] $net $distance]
   }
 
   set placed 0
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 59] {
     lassign $candidate score net distance
-    foreach pin $pins {
-      [$macro findITerm $pin] connect $net
-    }
+    $driver_input connect $net
     estimate_parasitics -placement
     set early [expr {$reader_mean - [clock_arrival [get_pins $macro_name/[lindex $pins 0]]]}]
     if {$early >= $window_min + 0.1 && $early <= $window_max - 0.1} {
-      utl::info FLW 952 [format "%s is clocked from %s, %.0f um away, %.3f ns ahead of its %d read registers." \
-        $macro_name [$net getName] $distance $early [llength $readers]]
+      utl::info FLW 952 [format "%s is clocked by %s from %s, %.0f um away, %.3f ns ahead of its %d read registers." \
+        $macro_name $driver_name [$net getName] $distance $early [llength $readers]]
       set placed 1
       break
     }
-    foreach pin $pins {
-      [$macro findITerm $pin] disconnect
-    }
+    $driver_input disconnect
   }
   if {!$placed} {
     utl::error FLW 953 "No tree net clocks $macro_name within its window."

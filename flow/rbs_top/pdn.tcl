@@ -87,8 +87,40 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 # Metal5 straps cross the upright Metal4 supply pins. A bank draws about
 # 5 mA at 1.25 times peak power, which needs 19 Via4 cuts a net at 70% of
 # the limit, and each crossing holds more than that.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
-  -grid_over_boundary -halo 2.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 40.0 -spacing 18.0 -offset 10.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# A strap that ends partly under a TopMetal1 strap takes a clipped TopVia1
+# array, which breaks TV1.a and TV1.b. Each macro gets its own grid, and an
+# end that would fall under a TopMetal1 strap is carried 2 um past it.
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set sram_halo    2.0
+set tm1_first    [expr {$core_x0 + $tm1_offset}]
+
+foreach inst [$block getInsts] {
+  if {[lsearch $sram_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] / double($dbu)}]
+  set x1  [expr {[$box xMax] / double($dbu)}]
+  set left  $sram_halo
+  set right $sram_halo
+
+  set end    [expr {$x1 + $sram_halo}]
+  set centre [expr {$tm1_first + round(($end - $tm1_first) / ($tm1_pitch / 2.0)) * ($tm1_pitch / 2.0)}]
+  if {abs($end - $centre) < $tm1_width / 2.0 + 1.0} {
+    set right [expr {$centre + $tm1_width / 2.0 + 2.0 - $x1}]
+  }
+  set end    [expr {$x0 - $sram_halo}]
+  set centre [expr {$tm1_first + round(($end - $tm1_first) / ($tm1_pitch / 2.0)) * ($tm1_pitch / 2.0)}]
+  if {abs($end - $centre) < $tm1_width / 2.0 + 1.0} {
+    set left [expr {$x0 - ($centre - $tm1_width / 2.0 - 2.0)}]
+  }
+
+  # The instance list takes regular expressions
+  set grid    sram_[$inst getId]
+  set pattern ^[regsub -all {[][\\.()*+?^$|{}]} [$inst getName] {\\&}]$
+  define_pdn_grid -name $grid -macro -instances [list $pattern] \
+    -grid_over_boundary -halo [list $left $sram_halo $right $sram_halo]
+  add_pdn_stripe -grid $grid -layer Metal5 -width 2.0 -pitch 40.0 -spacing 18.0 -offset 10.0
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
