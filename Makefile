@@ -18,6 +18,7 @@ all: ci
 -include tests/checks.mk
 -include tests/macro_reset.mk
 -include tests/signoff_checks.mk
+-include tests/power_report.mk
 
 # ----------------------------------------------------------------------------
 # Models and benches

@@ -9,18 +9,47 @@ Rebanding switch integration notes
 1 Block
 =======
 
-The rebanding switch (``rbs_top``) is one hard block per polarization, placed
-between the channelizer and the beamformer, with its eight beam ports on the
-south edge. It contains four lanes (``rbs_lane``, one hardened view placed
-four times), 17 SRAMs and about 86,000 instances, on one supply pair (VDD,
-VSS) at 1.20 V nominal. The outline is 4,480 x 1,805 um as placed, and
-the LEF gives the final one. Ports and registers are specified in the
-Rebanding switch interface.
+1.1 Outline and contents
+------------------------
 
-The hand-off views are listed in the following table. ``make handoff`` builds
-them from the routed databases of both levels into ``build/handoff``, one
-folder a level, with a checksum list. Each Liberty view is written in a
-session of its own, with the clock ports undriven.
+The rebanding switch (``rbs_top``) is one hard block per polarization, so
+the chip places two of them, each between the channelizer and the
+beamformer of its polarization with its eight beam ports on the south edge.
+It contains four lanes (``rbs_lane``, one hardened view placed four times,
+all R0), 17 SRAMs and one supply pair (VDD, VSS) at 1.20 V typical. Ports
+and registers are specified in the Rebanding switch interface, and the
+supply is described in the Rebanding switch power integrity datasheet.
+
+The block as built is given in the following table. The figures are from
+top run E and the lane sign-off that it was built against.
+
+========================== ==============================================
+Item                       As built
+========================== ==============================================
+Outline (die)              4,480 x 1,805 um, origin at the south-west
+                           corner
+Core                       4,419.36 x 1,742.58 um
+Lanes                      1,070 x 854.28 um at x = 40, 1,140, 2,240 and
+                           3,340 um, y = 70.08 um
+Cells                      28,542 in the top and 23,474 in each lane,
+                           without fill
+Power at the workload      143.1 mW (typical, mode ``func``), 119.2 mA
+                           per rail
+========================== ==============================================
+
+Note that the workload power is that of a mostly idle window. The peak
+workload is estimated at about 196 mW (Rebanding switch power integrity,
+sections 2.2 and 3.3).
+
+1.2 Hand-off views
+------------------
+
+The hand-off views are listed in the following table. ``make handoff``
+(``flow/handoff.mk``) builds them from the routed databases of both levels
+into ``build/handoff``, one folder a level, with a checksum list
+(``SHA256SUMS``). Each Liberty view is written in a session of its own, with
+the clock ports undriven, because the timing model would otherwise count
+the port's driver into every arc.
 
 =========== ========================================== ============================
 View        Content                                    Corners or modes
@@ -44,88 +73,188 @@ Pin order   Edge, order, layer and centre of every     n/a
 The SRAMs' own LEF and Liberty views come from the IHP SG13G2 kit and are not
 part of the hand-off.
 
+The lane's views were checked by the top's sign-off of run E. Its macros
+check found the lane's LEF to be the one that the top was laid out with,
+and the lane's Liberty and RTL to have the LEF's pins and directions. LVS
+passed with the lane's GDS merged, and the top was timed against the lane's
+Liberty. Flat timing of run E with the lane's netlist and parasitics met on
+every path across a lane boundary. The top's own views of run E have not
+been read by a chip-level tool. Their LEF was compared with run E's
+database, and its 338 pin shapes and its 4,480 x 1,805 um size agree. Each
+of the three Liberty views names all 328 signal ports.
+
 2 Pins
 ======
 
-2.1 Pin sides
--------------
+2.1 Pin sides and layers
+------------------------
 
-Signal pins lie on the north and south edges only, as given in the following
-table. The east and west edges carry supply taps alone.
+Signal pins lie on the north and south edges only, as given in the
+following table. The east and west edges carry supply taps alone. Every
+signal pin is a Metal4 rectangle of 0.20 x 0.72 um at the die edge, and
+the pins of a group stand at a pitch of 0.96 um.
 
 ====== ======================================================== =======
 Edge   Pins                                                     Count
 ====== ======================================================== =======
 South  Beam inputs (23 per beam) and outputs (22 per beam)      180
-North  AHB-Lite (97), clocks and resets (6), test and scan (45) 148
+North  Test and scan (46), clocks with ``core_rst_n`` and       148
+       ``hresetn`` (5), AHB-Lite (97)
 East   Supply taps                                              0
 West   Supply taps                                              0
 ====== ======================================================== =======
 
-2.2 South edge order
+2.2 Pin order
+-------------
+
+The pin groups follow the order of ``flow/rbs_top/pin_order.txt``, from west
+to east on each edge, and each group keeps the order of its ports there.
+The south groups follow the neighbours' order, because the channelizer and
+beamformer sit side by side below the block. An input group lies under its
+own lane's beam pins, and an output group near the foot of the channel east
+of its lane, through which the beam runs south. The placed groups of run E
+are given in the following table (x of the first and last pin centre).
+
+======== ======== ========== ===== ======================= ===========
+Position Edge     Group      Pins  Span (um)               Width (um)
+======== ======== ========== ===== ======================= ===========
+1        south    ``in0``    23    909.60 to 930.72        21.12
+2        south    ``out0``   22    1,124.64 to 1,144.80    20.16
+3        south    ``in1``    23    2,009.76 to 2,030.88    21.12
+4        south    ``out1``   22    2,203.68 to 2,223.84    20.16
+5        south    ``in2``    23    3,108.96 to 3,130.08    21.12
+6        south    ``out2``   22    3,303.84 to 3,324.00    20.16
+7        south    ``in3``    23    4,209.12 to 4,230.24    21.12
+8        south    ``out3``   22    4,403.04 to 4,423.20    20.16
+1        north    ``test``   46    1,615.20 to 1,658.40    43.20
+2        north    ``clocks`` 5     2,241.12 to 2,244.96    3.84
+3        north    ``ahb``    97    2,778.72 to 2,870.88    92.16
+======== ======== ========== ===== ======================= ===========
+
+Within a beam group the order is ``i[0]`` to ``i[9]``, ``q[0]`` to ``q[9]``,
+``valid``, ``sof`` and, for inputs, ``ready``. The test group holds
+``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``test_mode``,
+``scan_en``, ``scan_in[0:19]`` and ``scan_out[0:19]`` in that order. The
+clock group holds ``jtag_tck``, ``core_rst_n``, ``core_clk``, ``hclk`` and
+``hresetn``, and the AHB-Lite group holds its ports in the order of the
+file. The hand-off pin order file gives every pin's centre.
+
+2.3 Routing layers and keep-outs
+--------------------------------
+
+The layers are used as given in the following table (wire length of run E
+and the lane sign-off).
+
+=========== ============================================== ==================
+Layer       Use in the block                               Signal wire (mm)
+=========== ============================================== ==================
+Metal1      Cell pins and rails                            0
+Metal2      Signals                                        532 top, 250 lane
+Metal3      Signals                                        1,012 top, 389 lane
+Metal4      Signals, pins, lane straps, SRAM supply pins   418 top, 158 lane
+Metal5      Signals, SRAM and lane straps                  841 top, 76 lane
+TopMetal1   Supply straps (top and lane), ring, north taps 0
+TopMetal2   Supply straps (top), ring, east and west taps  0
+=========== ============================================== ==================
+
+The block leaves no layer free. Its LEF obstructs Metal1 to TopMetal2 over
+the whole outline, with Metal4 cut back only around each pin, from the edge
+to the pin's inner end, so the chip routes no signal, clock or supply over
+the block. Signals reach the pins on Metal4 from outside the outline. The
+chip's supply ring meets the block only at the ten tap stubs of section 3.
+The block's own ring on TopMetal1 and TopMetal2 lies in the margin between
+core and die edge, from about 2.2 um inside the edge, so chip metal that
+runs along the edge on those layers must keep the kit's spacing to it.
+
+3 Supply
+========
+
+3.1 Taps
+--------
+
+Each rail enters at five taps, which are the only supply connections of the
+block. The north taps are TopMetal1 stubs 20 um wide that carry a TopMetal1
+strap of their rail past the block's own ring to the die edge (VDD from
+y = 1,798.82 um, VSS from y = 1,784.82 um). The west and east taps are
+TopMetal2 stubs 10 um wide that do the same for a TopMetal2 strap,
+reaching 4.24 um (VDD) and 18.24 um (VSS) in from the edge. The taps are
+given in the following table, with the current of top run E at 1.25 times
+its workload power and the share of 70% of the LEF limit that the landing's
+width carries.
+
+.. include:: power/taps.rst
+
+The chip's connection to each tap must carry at least 60 mA at 70% of the
+technology LEF's DC limits, which is a 3 x 3 array of TopVia2 where a
+TopMetal2 ring meets a north stub. At the estimated peak workload the
+middle north taps carry about 58 mA at 1.25 times its power.
+
+3.2 Drop at the taps
 --------------------
 
-The beam ports follow the neighbours' order from west to east, because the
-channelizer and beamformer sit side by side below the block. Each input group
-lies under its own lane, and each output group at the foot of the channel
-east of that lane, as given in the following table (x from the block's
-origin, planned).
+The block's static drop is counted from its taps, which the IR runs hold at
+1.20 V and 0 V. The chip's own grid from its supply to the taps, including
+any difference between the five taps of a rail, must stay within what the
+block leaves of the specification's 2% at 1.25 times peak-workload power.
+That share is given in the following table for top run E.
 
-======== ============ ==================================
-Position Group        Location (um)
-======== ============ ==================================
-1        ``in0_*``    x = 40 to 1,110, under lane 0
-2        ``out0_*``   about x = 1,125
-3        ``in1_*``    x = 1,140 to 2,210, under lane 1
-4        ``out1_*``   about x = 2,225
-5        ``in2_*``    x = 2,240 to 3,310, under lane 2
-6        ``out2_*``   about x = 3,325
-7        ``in3_*``    x = 3,340 to 4,410, under lane 3
-8        ``out3_*``   about x = 4,425
-======== ============ ==================================
+.. include:: power/ir_sum.rst
 
-3 Supply taps
-=============
-
-Each rail enters at five taps from the chip's core ring, which are the only
-supply connections of the block. Their positions are given in the
-following table. North landings sit on TopMetal1 straps of their own net,
-and east and west landings on TopMetal2.
-
-===== ====== ===================== =====================
-Tap   Edge   VDD landing (um)      VSS landing (um)
-===== ====== ===================== =====================
-N1    north  x = 765               x = 715
-N2    north  x = 2,265             x = 2,215
-N3    north  x = 3,765             x = 3,715
-W     west   y = 1,667.5           y = 1,642.5
-E     east   y = 1,667.5           y = 1,642.5
-===== ====== ===================== =====================
-
-Every landing is at least 6 um wide and takes at least a 3 x 3 array of
-TopVia2 where the ring meets it, which carries 63 mA at 70% of the technology
-LEF's DC limits. At 1.25 times peak-workload power each rail is expected to
-carry about 195 mA in all, with up to about 50 mA at N2. These currents are planned estimates. The
-block's static IR limit of 2% at that power is counted from the landings, so
-the ring's own drop belongs to the chip.
+At the estimated peak workload the block's drop rises to about 1.17% at 1.25
+times its power, so the chip's grid should add no more than about 10 mV on
+either rail at the taps.
 
 4 Clocks and resets
 ===================
 
-The clocks are asynchronous to each other, as given in the following table.
+4.1 Clock ports
+---------------
 
-=============== ============= ===========================================
-Port            Frequency     Use
-=============== ============= ===========================================
-``core_clk``    117.5 MHz     lanes, banks, crossbar, BIST engines
-``hclk``        50 MHz        AHB-Lite slave, slot map write port
-``jtag_tck``    25 MHz        TAP
-=============== ============= ===========================================
+The clock ports are given in the following table with their insertion
+delay as built, which is the mean clock arrival at the top's port registers,
+and the skew of those registers about that mean (top run E, record run of
+the sign-off command). Inside each lane the tree adds 1.69, 1.07 and
+0.73 ns from the lane's pin at the slow, typical and fast corners (lane
+sign-off, rebuilt).
 
-In scan shift the tester drives ``core_clk`` and ``hclk`` at 25 MHz. Every
-reset is active low, asserts asynchronously and is released inside the block
-after two edges of its own clock, so the clock must run for the release. In
-test mode ``test_mode`` bypasses the release synchronizers.
+=============== =========== ======================== ==========================
+Port            Frequency   Insertion delay,         Port register skew,
+                            slow / typical / fast    slow / typical / fast
+=============== =========== ======================== ==========================
+``core_clk``    117.5 MHz   3.94 / 2.52 / 1.75 ns    0.28 / 0.20 / 0.14 ns
+``hclk``        50 MHz      1.32 / 0.83 / 0.56 ns    0.03 / 0.02 / 0.01 ns
+``jtag_tck``    25 MHz      0.91 / 0.60 / 0.42 ns    0.02 / 0.02 / 0.02 ns
+=============== =========== ======================== ==========================
+
+The port budgets of section 5 count from that mean arrival, not from the
+clock pin. The chip's tree must therefore treat each clock pin of the block
+as a sink with the insertion delay above, so that the block's port registers
+and the neighbours' registers are balanced. The SRAMs are clocked 0.14 to
+0.49 ns ahead of their read registers in run E.
+
+4.2 Asynchronous relations
+--------------------------
+
+The three clocks are asynchronous to each other and need no phase or
+frequency relation, only their maximum frequency. ``core_clk`` drives the
+lanes, banks, crossbar, slot map read port and BIST engines, ``hclk`` the
+AHB-Lite slave and the slot map's write port, and ``jtag_tck`` the TAP.
+Every path between them ends in a two-flop synchronizer or on data that a
+synchronized handshake holds stable, and each is bounded to 8.5 ns without
+clock latency and has no hold check. In scan shift the tester drives
+``core_clk`` and ``hclk`` at 25 MHz, and each chain stays in one domain.
+
+4.3 Resets
+----------
+
+Every reset is active low and asserts asynchronously. ``core_rst_n`` may
+also be released asynchronously, because it reaches only synchronizers on
+``core_clk``, which ``test_mode`` bypasses. ``hresetn`` and ``jtag_trst_n``
+act on their domains directly, so the system must release them just after
+a rising edge of ``hclk`` and ``jtag_tck``, within 9 ns and 10 ns of that
+edge at the block's registers. The constraints time these releases as inputs of their
+own clocks from the revision after run E. Run E bounded them to 8.5 ns
+without a hold check.
 
 At power-up ``core_rst_n`` and ``hresetn`` must be asserted together and
 overlap by at least four ``hclk`` cycles with both clocks running, because
@@ -139,26 +268,41 @@ the first ``hclk`` cycle after ``hresetn`` is released.
 5 Port budgets
 ==============
 
-The port budgets are the specification's limits. They are external delays
-against the interface clock at the block pin and are listed in the following
-table. The minimum external delay is 0 ns throughout.
+The port budgets are the specification's limits, held in
+``constraints/rbs_top.sdc``. They are external delays against the interface
+clock at the block's registers (section 4.1), and the minimum external delay
+is 0 ns throughout. They are listed by mode in the following table (ns).
+``mbist`` is timed as ``func`` with the BIST mode held at 1.
 
-============== ============ ========== ========== ========== ==================
-Interface      Ports        Clock      Input      Output     Driver and load
-============== ============ ========== ========== ========== ==================
-Beam input     ``in{b}_*``  core_clk   3.4 ns     3.4 ns     sg13g2_buf_4, 20 fF
-Beam output    ``out{b}_*`` core_clk   n/a        4.25 ns    sg13g2_buf_4, 50 fF
-AHB-Lite       ``ahb_*``    hclk       9 ns       9 ns       sg13g2_buf_4, 30 fF
-Test and scan  others       own clock  50%        50%        sg13g2_buf_4, 20 fF
-============== ============ ========== ========== ========== ==================
+==================================================================== ======== =========== =======
+Ports                                                                Clock    func, mbist shift
+==================================================================== ======== =========== =======
+Beam inputs ``in{b}_i``, ``in{b}_q``, ``in{b}_valid``, ``in{b}_sof`` core_clk 3.4 in      20 in
+``in{b}_ready``                                                      core_clk 3.4 out     20 out
+Beam outputs ``out{b}_*``                                            core_clk 4.25 out    20 out
+AHB-Lite inputs and ``hresetn``                                      hclk     9 in        20 in
+AHB-Lite outputs                                                     hclk     9 out       20 out
+``test_mode``, ``scan_en``, ``scan_in[18:0]``                        core_clk 4.255 in    20 in
+``scan_out[18:0]``                                                   core_clk 4.255 out   20 out
+``scan_in[19]``, ``scan_out[19]``                                    hclk     10          20
+``jtag_tms``, ``jtag_tdi``                                           jtag_tck 20 in       20 in
+``jtag_tdo``, from the falling edge                                  jtag_tck 20 out      20 out
+``jtag_trst_n``                                                      jtag_tck 10 in       10 in
+``core_rst_n``, to its synchronizers                                 none     8.5 max     8.5 max
+==================================================================== ======== =========== =======
+
+The clock periods are 8.51, 20 and 40 ns in ``func`` and ``mbist``, and 40 ns
+for every clock in ``shift``. Every input is timed with an ``sg13g2_buf_4``
+driver, and the outputs with loads of 50 fF (beam outputs), 30 fF (AHB-Lite
+outputs) and 20 fF (all others).
 
 The neighbours must meet the following:
 
 * The channelizer launches every beam input within 3.4 ns of ``core_clk`` at
-  the block pin and captures ``in{b}_ready`` within 3.4 ns, both including
-  the chip's clock skew between the two blocks. It keeps the frame syncs of
-  the four beams within 400 cycles of the earliest, or a late frame is
-  paired with the next output frame.
+  the block's registers and captures ``in{b}_ready`` within 3.4 ns, both
+  including the chip's clock skew between the two blocks. It keeps the
+  frame syncs of the four beams within 400 cycles of the earliest, or a
+  late frame is paired with the next output frame.
 * The beamformer takes one sample per cycle on every beam, because the
   outputs ignore backpressure, and captures them with at most 4.25 ns of
   wire, setup and skew and at most 50 fF of load.
@@ -175,25 +319,35 @@ The neighbours must meet the following:
 --------
 
 Scan shift needs ``test_mode`` and ``scan_en`` at 1. Each chain stays in one
-domain, and the chains are assigned as in the following table (planned).
+domain. The chains as built are given in the following table (scan shift
+simulation of run E's netlist, which passed on all 20 chains).
 
-============ ============================= ============
-Bits         Chains                        Clock
-============ ============================= ============
-4 L to 4 L+3 lane ``L`` (0 to 3)           core_clk
-16 to 18     top, core domain              core_clk
-19           top, fabric domain            hclk
-============ ============================= ============
+============ ============================= ============ ===============
+Bits         Chains                        Clock        Flops a chain
+============ ============================= ============ ===============
+4 L to 4 L+3 lane ``L`` (0 to 3)           core_clk     611 or 612
+16 to 18     top, core domain              core_clk     684, 684, 685
+19           top, fabric domain            hclk         173
+============ ============================= ============ ===============
 
-A lane chain holds about 750 flops and loads in 30 us at 25 MHz. The TAP is
-not scanned.
+The 20 chains hold 12,010 scan flops. At 25 MHz the longest chain loads in
+27.4 us. The TAP is not scanned.
 
-6.2 Memory BIST
----------------
+6.2 Test access port and memory BIST
+------------------------------------
 
-BIST is run through the TAP with the MBIST instruction (code 1000) and its
-35-bit register, which captures ``{fail[16:0], done[16:0], active}``. The
-macro numbers are given in the following table.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions given in the following table. Test-Logic-Reset selects IDCODE.
+
+=========== ======== ===============================================
+Instruction Code     Data register
+=========== ======== ===============================================
+IDCODE      0001     32 bits, 0x52B5_0001
+MBIST       1000     35 bits, ``{fail[16:0], done[16:0], active}``
+BYPASS      1111     1 bit; every other code also selects BYPASS
+=========== ======== ===============================================
+
+The macro numbers of the MBIST register are given in the following table.
 
 ========== ==========================================
 Number     Macro
@@ -206,16 +360,22 @@ Number     Macro
 
 A run is made as follows:
 
-1. Load the MBIST instruction and shift the register with bit 0 at 1. The Update-DR starts
-   the run, which disables every lane and clears the map pages.
-2. Wait at least 100 us in Run-Test/Idle. The longest memory takes 5,120
-   ``core_clk`` cycles (44 us).
+1. Load the MBIST instruction and shift the register with bit 0 at 1. The
+   Update-DR starts the run, which disables every lane and clears the map
+   pages.
+2. Wait at least 100 us in Run-Test/Idle. March C- makes ten accesses per
+   word, so a bank takes 5,120 ``core_clk`` cycles (43.6 us) and the other
+   macros 2,560 cycles (21.8 us).
 3. Shift the register with bit 0 at 0. The captured value holds done and
    fail for every macro, and the Update-DR ends the run.
 4. The run passes when all 17 done bits are 1 and every fail bit is 0.
 
-BIST overwrites every macro, and a ``jtag_trst_n`` during a run leaves them
-undefined. Software must reload everything afterwards (section 7.3).
+The BIST simulation of run E's netlist found the slot map and lane memories
+done at its 32.7 us poll and all 17 macros done without a fail at its
+52.5 us poll, the run having started about 6 us into the simulation. BIST
+overwrites every macro, and a test or core reset during a run leaves them
+undefined (Rebanding switch interface, section 5.1). Software must reload
+everything afterwards (section 7.3).
 
 7 Software
 ==========
