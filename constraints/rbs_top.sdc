@@ -186,10 +186,14 @@ set_false_path -hold -from [get_ports core_rst_n]
 # The system releases hresetn on a rising edge of hclk and jtag_trst_n on
 # one of jtag_tck, and both clear their domains directly. Each is timed as
 # an input of its own clock, so recovery and removal are checked at every
-# register that it clears. hresetn also enters the crossing reset
-# synchronizers on core_clk, which the crossing bounds below cover.
+# register that it clears.
 set_input_delay  {*}$fabric_reference -max $ahb_budget [get_ports hresetn]
 set_input_delay  {*}$fabric_reference -min 0.0         [get_ports hresetn]
+
+# hresetn also clears the crossing reset synchronizers on core_clk with
+# core_rst_n. Their release is taken on core_clk by two flops, so that path
+# carries no fabric budget.
+set_false_path -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # TDO is cleared too, and it is clocked on the falling edge, half a period
 # after the release. The system gets a quarter of the period.

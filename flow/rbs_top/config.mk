@@ -154,6 +154,10 @@ export POST_CTS_TCL         = $(TOP_FLOW)/cts_post.tcl
 export MACRO_CLOCK_TARGET   = 0.30
 export MACRO_CLOCK_WINDOW   = 0.0 0.6
 
+# Sinks slower than this at the slow corner get a buffer of their own, so
+# that every clock pin stays within 150 ps at the typical corner.
+export CLOCK_SINK_SLEW      = 0.15
+
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once
 # the constraints have been read again. The hold margin covers the step from
 # the flow's estimate to sign-off's fast corner with minimum RC.

@@ -190,6 +190,64 @@ dict for {macro_name pins} $by_macro {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew at the sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs some registers and the lanes' clock pins on branch
+# nets that run for hundreds of um, where their edges come out slower than
+# the sign-off limit of 150 ps at the typical corner. Sinks over
+# CLOCK_SINK_SLEW at the slow corner get a buffer of their own, one per
+# group of sinks that lie within 100 um of each other.
+estimate_parasitics -placement
+set slew_limit $::env(CLOCK_SINK_SLEW)
+set slow_sinks [dict create]
+set sink_pins [concat [all_registers -clock_pins] \
+  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]]
+foreach pin $sink_pins {
+  if {[get_property $pin slew_max] <= $slew_limit} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  dict lappend slow_sinks [get_full_name $net] $pin
+}
+
+set added 0
+dict for {net_name pins} $slow_sinks {
+  set groups {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {abs($gx - $x) + abs($gy - $y) < 100.0} {
+        lappend members $pin
+        set count [llength $members]
+        lset groups $i [list [expr {$gx + ($x - $gx) / $count}] [expr {$gy + ($y - $gy) / $count}] $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    lassign $group x y members
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $members -location [list $x $y] \
+      -buffer_name clkbuf_sink -net_name clknet_sink
+    incr added
+  }
+}
+utl::info FLW 954 "[dict size $slow_sinks] clock nets had sinks over $slew_limit ns; $added sink buffers added."
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
