@@ -49,13 +49,13 @@
       "tb/rbs_top_tb.sv"
     ],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=resets",
+      "+test=bist_reset",
       "+test=pages",
       "+test=reload",
       "+test=unread",

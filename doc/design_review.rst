@@ -17,7 +17,8 @@ S6 from the reset constraints of the first full pass.
 
 The findings are listed in the following table. Lane and top bench runs
 are given by their ``+test`` name. Every bench run and RTL assertion named
-here passes in sign-off's bench check (run record Function checks). The
+here passes in sign-off's bench check (run record Function checks), except
+top ``bist_reset`` (section 2). The
 floorplan check passes on the placed lane and top. The lane's clock check
 puts both SRAM clocks 0.26 ns ahead of their read registers, and the top's
 clock tree hangs every bank 0.15 to 0.50 ns ahead of its read registers,
@@ -47,7 +48,7 @@ a lane boundary (top routing record).
        reset. A pending core access ends with ERROR when the core is in
        reset, and the core takes a pending request as answered when it
        leaves reset (interface 5.1).
-     - top ``core_reset`` and ``fabric_reset``
+     - top ``resets``
    * - R2
      - With page 2 active and page 5 committed, software commits page 6 and
        writes page 5. A frame start in the crossing window makes page 5
@@ -143,7 +144,7 @@ a lane boundary (top routing record).
      - The page state is unknown after a fabric reset until two fresh
        reports from the core have arrived, and writes and commits are
        refused meanwhile (interface 3.4).
-     - top ``core_reset`` and ``fabric_reset``, top ``pages``, top ``refused``
+     - top ``resets``, top ``pages``, top ``refused``
    * - S3
      - A reset asserted between clock edges moves a macro's address or
        enable inside its setup window and can corrupt the slot map, which
@@ -156,8 +157,8 @@ a lane boundary (top routing record).
        pin register synchronously, but the logic feeding those registers
        was still cleared asynchronously, so a reset in their setup window
        could capture a mixed address with the enable high.
-     - macro reset check on both levels, top ``core_reset`` and
-       ``fabric_reset``, lane ``reset`` and ``memory``
+     - macro reset check on both levels, top ``resets``, lane ``reset``
+       and ``memory``
    * - S4
      - A lane is disabled while it holds a complete unread frame. The
        frame is never read, its bank stays busy, and the lane's beam is
@@ -194,12 +195,22 @@ a lane boundary (top routing record).
 The interface references are to sections of the Rebanding switch interface,
 and the plan references to the Rebanding switch specification.
 
-2 Open question
-===============
+2 Resets during memory BIST
+===========================
 
-The interface does not state whether a core reset stops a BIST that the
-TAP holds active. In a probe outside the bench, a core and fabric reset
-together during BIST, with the TAP's BIST instruction still selected, left
-the design taking a slot map read in the first ``hclk`` cycle after the
-release, and the status register then showed BIST as not active. Whether
-that is the intended outcome is not decided, and no bench run covers it.
+The interface left open whether a core reset stops a BIST run that the TAP
+holds active, what a slot map read returns in the first ``hclk`` cycle after
+a joint core and fabric reset, and how soon accesses are refused after such
+a reset. The Rebanding switch interface now states it in section 5.1 (a core
+reset stops the run but not BIST, the MBIST register shows active with no
+done or fail bit, and no run starts until the TAP starts one) and in section
+5.2 (the outcome of every access class by ``hclk`` edge after a joint reset,
+and a refusal latency of zero for memory accesses while the TAP holds BIST).
+
+Top ``resets`` covers the joint reset without BIST and passes. Top
+``bist_reset`` covers the core reset and the joint reset with BIST held. It
+fails on the frozen RTL, which raises ``in{b}_ready`` for three cycles after
+each release, starts the first run again by itself, and answers a slot map
+read on the first edge after a joint reset with OKAY and BIST data. The
+causes are given in the run record Function checks, and the run stays in
+the pending list until the design is fixed.

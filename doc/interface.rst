@@ -420,7 +420,8 @@ core_rst_n     Lanes, frame controller, crossbar, configuration master and gain
                registers return to reset. ``in{b}_ready`` and ``out{b}_valid``
                are low from the assertion until after release. No page is
                committed or active. Memory contents are kept. A core access in
-               progress on the AHB ends with ERROR.
+               progress on the AHB ends with ERROR. A BIST run stops, as given
+               below.
 hresetn        The AHB slave returns to reset and the page state becomes
                unknown. While ``hresetn`` is low, ``ahb_hreadyout`` is high
                and ``ahb_hresp`` is low. The core domain runs on. A core access whose request
@@ -432,7 +433,7 @@ jtag_trst_n    The TAP returns to reset and a running BIST stops. The contents
 
 Every reset asserts asynchronously. ``core_rst_n`` is released through a
 synchronizer on ``core_clk``, which ``test_mode`` bypasses. ``hresetn`` and
-``jtag_trst_n`` must be released on a rising edge of ``hclk`` and
+``jtag_trst_n`` must be released just after a rising edge of ``hclk`` and
 ``jtag_tck`` by the system, as AHB and IEEE 1149.1 systems release them, and
 they act on their domains directly, so that the first edge after release
 already takes a transfer.
@@ -458,16 +459,61 @@ on leaving reset, takes a request that it finds pending as already answered.
 After its own reset, the fabric side starts no core access until request and
 acknowledge agree.
 
+A joint reset is a core and a fabric reset asserted together and released
+together, just after a rising edge of ``hclk``. It has the outcomes of both
+rows of the table above. It also clears the configuration crossing, the page
+report and the fabric side's synchronized copy of the core reset state, so
+the fabric side takes the core domain as in reset until that copy has been
+refreshed (section 5.2). The fabric side's view of memory BIST is not lost,
+because BIST is held by the TAP (section 5.3).
+
+Memory BIST is active while the TAP's MBIST active bit is set, and only the
+TAP clears that bit. A core reset, alone or joint, during BIST stops the
+run but does not end BIST. The engines return to reset, so the MBIST
+register captures ``active`` at 1 with every done and fail bit at 0. BIST
+stays active through the reset and after it. ``in{b}_ready`` and
+``out{b}_valid`` stay low from the assertion on, slot map and lane memory
+accesses are refused, and MAPSTAT bit 19 reads 1. The run does not start
+again when the reset ends, because a core reset must not create a start
+request. This holds for the first run after a test reset as for any later
+one. A new run starts with an Update-DR with bit 0 at 0 followed
+by one with bit 0 at 1. The contents of every macro are undefined after a
+stopped run. A fabric reset alone leaves a run going.
+
 5.2 The first cycle after a reset
 ---------------------------------
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``core_rst_n`` is released, ``in{b}_ready`` may rise from the third
-``core_clk`` edge on, and a disabled lane then accepts and drops samples.
-After ``hresetn`` is released, the AHB slave takes a transfer in the first
-``hclk`` cycle. A core access in that cycle waits until request and
-acknowledge agree and is then carried out. After ``jtag_trst_n`` is
-released the TAP is in Test-Logic-Reset with IDCODE selected.
+``core_clk`` edge on, unless memory BIST is active, and a disabled lane then
+accepts and drops samples. After ``hresetn`` is released, the AHB slave takes
+a transfer in the first ``hclk`` cycle. A core access in that cycle waits
+until request and acknowledge agree and is then carried out. A MAP read in
+that cycle is held off for one cycle more than usual while the slot map's
+port A registers leave their reset. After ``jtag_trst_n`` is released the
+TAP is in Test-Logic-Reset with IDCODE selected.
+
+After a joint reset, the fabric side sees the core domain in reset up to the
+fourth ``hclk`` edge after the release. The outcome of an access is given in
+the following table, by the ``hclk`` edge that ends its address phase,
+counted from 1 for the first edge after the release. A MAP read takes three
+wait states at any other time.
+
+=================== ============ ===================================================
+Access              Edge         Outcome
+=================== ============ ===================================================
+MAP read            1            OKAY with the stored word, ``ahb_hreadyout`` low
+                                 for four ``hclk`` cycles
+MAP write           1 and later  ERROR until the page state is known (section 3.4)
+core access         1 or 2       ERROR, since the core domain is seen in reset
+core access         3 and later  carried out
+MAPSTAT read        1 to 3       bit 18 (core domain in reset) reads 1, bit 17 reads 0
+=================== ============ ===================================================
+
+While the TAP holds memory BIST active, none of this opens a window for a
+memory access. Slot map and lane memory accesses are refused with ERROR,
+and MAPSTAT bit 19 reads 1, from the first ``hclk`` edge after a core, fabric
+or joint reset, so the refusal latency after a reset is zero.
 
 5.3 Test access port and memory BIST
 ------------------------------------
@@ -486,7 +532,8 @@ BYPASS      1111     1 bit; every other code also selects BYPASS
 The MBIST register captures ``{fail[16:0], done[16:0], active}`` with
 ``active`` in bit 0. An Update-DR with bit 0 at 1 starts a BIST run when none
 is active and leaves an active run alone. An Update-DR with bit 0 at 0 ends
-the run. Macro numbers are: banks 0 to 7 (lane ``L`` has
+the run, and so do Test-Logic-Reset and a test reset. No core or fabric
+reset ends BIST (section 5.1). Macro numbers are: banks 0 to 7 (lane ``L`` has
 banks ``2 L`` and ``2 L + 1``), the slot map 8, the coefficient memory of
 lane ``L`` at ``9 + L`` and its sine memory at ``13 + L``.
 

@@ -554,13 +554,14 @@ Lane ``disable``           Disable in mid-traffic, output stops on the next edge
 Lane ``mbist``             March C- on both macros, ports idle during the run
 Lane ``extremes``          Saturation corners and the negation wrap
 Top ``workload``           Peak workload, ``samples_per_cycle`` of 1
-Top ``core_reset``         Core reset alone in mid-traffic, first access after
-Top ``fabric_reset``       Fabric and test resets alone, first access after
+Top ``resets``             Each reset alone and joint resets in mid-traffic,
+                           an access on chosen edges after each release
 Top ``pages``              Commits and writes with a frame start in the crossing
 Top ``reload``             Disable, reload and enable one lane in mid-traffic
 Top ``unread``             Disable with a complete unread frame, skew 300
 Top ``skew``               Beams skewed by 10 and 300 cycles (two runs)
 Top ``bist``               BIST through the TAP in traffic, pending commit, test reset
+Top ``bist_reset``         Core and joint resets while the TAP holds BIST
 Top ``refused``            Every refused access class of the AHB
 Top ``bubbles``            Bubbles, backpressure and misplaced frame syncs
 Top ``carriers``           One beam alone, memory read-back, every lane saturated

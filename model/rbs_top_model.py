@@ -184,10 +184,16 @@ class Top:
         self.emitting = []
 
     def core_reset(self, level):
-        """Drive core_rst_n: True holds the core domain in reset."""
+        """Drive core_rst_n: True holds the core domain in reset.
+
+        BIST belongs to the TAP and stays active, but the run stops and is
+        not started again, so done and fail read zero until the next start.
+        """
         if level:
             self.core_in_reset = True
             self._core_reset()
+            self.bist_done = 0
+            self.bist_fail = 0
         elif self.core_in_reset:
             self.core_in_reset = False
             self.ready_holdoff = READY_HOLDOFF

@@ -10,6 +10,8 @@ Both levels were judged with
 ``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants``
 (``make function``) on commit d9ee3df. The lane bench has nine runs and the
 top bench twelve, each compared sample by sample with the reference model.
+Section 3 records the later reset runs of the top, with which its bench
+check is open on one failing run.
 
 1 Results
 =========
@@ -111,14 +113,8 @@ inside it. The held write data changes only on rising edges, so the macro is
 written with the same word.
 
 Survivors 18 and 29 act only while the core and fabric domains are in reset
-together. Both let the fabric side see the TAP's BIST level a cycle or more
-earlier after the release, so the slave refuses slot map accesses sooner.
-The specification gives no latency for that refusal or for MAPSTAT bit 19,
-so no check can ask for the later refusal. Note that a second probe run
-showed the design taking a slot map read in the first ``hclk`` cycle after
-such a joint reset, and reading MAPSTAT bit 19 as 0 in the next access,
-while the TAP held BIST active. The specification does not say whether a
-core reset suspends BIST, which this case needs.
+together, where the specification then gave no outcome. Section 3 gives
+what followed.
 
 The figures before and after the new phase are given in the following
 table. Both come from
@@ -135,7 +131,115 @@ Branches covered                 94.7%           94.7%
 
 The item for all modules stays in ``signoff/pending``.
 
-3 Not checked
+3 Resets during memory BIST
+===========================
+
+The Rebanding switch interface now states what a core reset does to a BIST
+run that the TAP holds (section 5.1) and what each access gets on each
+``hclk`` edge after a joint core and fabric reset (section 5.2). Two top
+runs were written from that text. The bench's twelve runs are its limit, so
+the core reset and fabric reset runs were merged into one run,
+``resets``, which keeps every phase of both and adds ten joint resets in
+mid-traffic. Each joint reset is released 1 ns after a rising edge of
+``hclk`` and takes one access, whose address phase ends on a chosen edge: a
+MAP read on edge 1 (OKAY, the stored word, four wait states, then three on
+the next read), a MAP write on edge 1 (ERROR), MAPSTAT on edges 1 to 4 (bit
+18 set up to edge 3) and a core write on edges 1 to 3 (ERROR, ERROR,
+carried out). The fabric phase also reads the slot map on the first edge
+after a fabric reset alone. The new run ``bist_reset`` starts BIST through
+the TAP in mid-traffic, resets the core alone 600 cycles into the first
+run, checks the ports, a MAP read on the first edge, MAPSTAT and the MBIST
+register, waits longer than a whole run, starts a second run through the
+TAP and then repeats the checks after a joint reset.
+
+``resets`` passes on the RTL. ``bist_reset`` fails with 26 checks, in three
+groups, and stays in ``signoff/pending``. The lines below come from
+``signoff run signoff/rbs_top.toml --only lock,design,bench`` and the run's
+log.
+
+.. code-block:: text
+
+   OPEN  bench        16 of 17 items passed, 62 s
+           fail run/test=bist_reset: BENCH FAIL 26 checks failed
+   21662205 CHECK FAILED beam 0 ready 1 valid 0 in memory BIST
+   76020000 CHECK FAILED MBIST register a whole run after the core reset: active 1 done 1ffff fail 00000
+   132290000 CHECK FAILED map read on the first edge after a joint reset in BIST got response 0, 55555555
+
+* Every beam's ``in_ready`` is high for three ``core_clk`` cycles after each
+  release (24 of the checks). The BIST mode register in
+  ``rbs_bist_control`` takes the core's synchronous reset and its
+  synchronizer of the TAP's active level the asynchronous one, so after
+  the release the lanes leave reset at the second edge with
+  ``mbist_mode`` low and set ``in_ready`` at the third. The active level
+  returns two edges after the domain's reset, and the mode one edge later.
+* The first run after a test reset starts again by itself. The TAP's
+  start toggle is 1 after one run, and the core reset clears the
+  synchronized copy and its last value to 0, so the toggle reads as a new
+  request once the synchronizer refills, and the start pulse follows the
+  mode. After an even number of runs the toggle is 0 and nothing starts,
+  which the joint reset phase shows.
+* A MAP read on the first ``hclk`` edge after a joint reset gets OKAY and
+  the BIST data 0x55555555. The joint reset clears the fabric's
+  synchronizer of the BIST level (``u_bist_sync``), which refills two
+  edges after the crossing reset releases on the second edge, so reads
+  decoded up to the fourth edge are taken. The core's BIST mode is back
+  five ``core_clk`` cycles after the release and holds the slot map's
+  BIST enable, so the macro ignores port A and the slave returns its last
+  output. MAPSTAT bit 19 reads 0 on those edges too.
+
+The top's figures before and after are given in the following table. The
+sign-off's mutant check requires every run to pass with no mutant on and
+stops on ``bist_reset``, so the figures after come from a copy of
+``signoff/rbs_top.toml`` in the build folder whose design file leaves that
+run out: ``signoff run build/verif/mut_cfg/rbs_top.toml --only mutants``
+(10 minutes on four threads) and the same with ``--only coverage``. The
+committed configuration gives no mutant figure until ``bist_reset`` passes.
+
+================================ =============== ===============
+Figure                           Before          After
+================================ =============== ===============
+Mutants caught, all              23 of 30        24 of 30
+Mutants caught, control          18 of 20        18 of 20
+Lines covered                    97.5%           98.4%
+Branches covered                 94.7%           95.8%
+================================ =============== ===============
+
+Survivor 29 is caught by ``resets``. With the crossing reset stuck off, the
+fabric side's copy of the core reset state is never cleared, and a core
+write on edge 1 or 2 after a joint reset gets OKAY. The survivors that
+remain are listed in the following table.
+
+===== ======= ======================================================= ===================================
+No.   Draw    Mutant                                                  Reason
+===== ======= ======================================================= ===================================
+6     all     bank 0 March engine, fail stuck at 0                    needs a faulty memory
+10    all     lane 3 tag valid register without reset                 cleared in reset before release
+11    all     lane 0 coefficient high-half gate, clock inverted       same word written, see below
+18    all     fabric BIST synchronizer, first stage without reset     differs only where ``bist_reset`` fails
+22    all     lane 2 BIST fail, done term inverted                    needs a faulty memory
+27    all     lane 0 coefficient BIST write enable stuck at 1         needs a faulty memory
+96    control lane 3 ``out_valid``, BIST term stuck at 1              not seen at a port
+108   control configuration master, CORESTAT write error stuck at 0   refused by the AHB slave first
+===== ======= ======================================================= ===================================
+
+Survivor 18 lets the first synchronizer stage follow the TAP's level
+through a joint reset, so MAPSTAT bit 19 and the refusal come one ``hclk``
+edge sooner. The specification asks for them on the first edge, which
+the design misses either way, so no passing run can tell the two apart.
+
+Survivor 11 was built into a copy of the RTL in the build folder, and
+every run but ``bist_reset`` passed on it, as on the design. The inverted
+clock loads the high half of the coefficient word at the falling edge
+inside the write strobe rather than at the rising edge that ends it. The
+data is the lane's registered copy of ``cfg_wdata``, which changes only on
+rising edges and stays fixed from ``cfg_req`` to the cycle after
+``cfg_ack``, and the macro samples it only at the rising edge after the
+load, when ``mem_write`` is set. Coefficient writes are accepted only
+while the lane is disabled, so a write followed at once by its use is not
+possible. Both loads therefore give the macro the same word at every
+write, and no input can show the mutant at a port.
+
+4 Not checked
 =============
 
 Gate-level simulation, equivalence and every layout check were not part of

@@ -492,7 +492,7 @@ module rbs_lane_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tb/vectors/lane_", run_name, ".hex"};
+    path = {"tests/cases/lane_", run_name, ".hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("ERROR %0s: cannot read %0s", run_name, path);
@@ -501,7 +501,7 @@ module rbs_lane_tb;
     end
     $fclose(file);
     $readmemh(path, stimulus);
-    $readmemh({"tb/vectors/lane_", run_name, "_expect.hex"}, expected);
+    $readmemh({"tests/cases/lane_", run_name, "_expect.hex"}, expected);
     if (stimulus[0][51:48] == OP_END) begin
       $display("ERROR %0s: empty stimulus", run_name);
       $display("BENCH FAIL");

@@ -777,6 +777,89 @@ module rbs_top_tb;
     u_tap.shift_dr(35, {63'h0, run}, park, captured);
   endtask
 
+  // Wait states of a MAP read, and of one on the first edge after a fabric reset
+  localparam int MAP_WAITS       = 3;
+  localparam int FIRST_MAP_WAITS = 4;
+
+  // Longer than a whole March C- run on a bank (10 x 512 cycles)
+  localparam int BIST_RUN_CYCLES = 6000;
+
+  int  wait_states = 0;
+  bit  counting_waits = 1'b0;
+
+  always @(posedge hclk)
+    if (counting_waits && !ahb_hreadyout)
+      wait_states++;
+
+  // The system releases resets just after a rising edge of hclk
+  task automatic release_resets(input logic core_only);
+    @(posedge hclk);
+    #(HOLD);
+    core_rst_n = 1'b1;
+    if (!core_only)
+      hresetn = 1'b1;
+  endtask
+
+  // One transfer whose address phase ends on the given edge after a release
+  task automatic access_on_edge(input int edge_number, input logic write_access, input logic [15:0] address,
+                                input logic [31:0] data, output int response, output logic [31:0] rdata,
+                                output int waits);
+    repeat (edge_number - 1) @(posedge hclk);
+    wait_states = 0;
+    counting_waits = 1'b1;
+    u_ahb.transfer_now(write_access, address, 3'd2, data, rdata, response);
+    counting_waits = 1'b0;
+    waits = wait_states;
+  endtask
+
+  task automatic joint_reset_then(input int edge_number, input logic write_access, input logic [15:0] address,
+                                  input logic [31:0] data, output int response, output logic [31:0] rdata,
+                                  output int waits);
+    @(posedge hclk);
+    #4;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int beam = 0; beam < LANES; beam++)
+      gain[beam] = 256;
+    repeat (3) @(posedge hclk);
+    release_resets(1'b0);
+    access_on_edge(edge_number, write_access, address, data, response, rdata, waits);
+  endtask
+
+  task automatic check_core_reset_outcome(output logic [31:0] status);
+    wait_page_known(status);
+    if (status[4] || status[12])
+      fail($sformatf("page still valid after core reset, MAPSTAT %08h", status));
+    for (int beam = 0; beam < LANES; beam++)
+      read_check(GAIN + 16'(4 * beam), 32'(gain[beam]));
+    read_check(CORESTAT, 32'h0, 32'h00F);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_check(lane_address(lane, STATUS), 32'h0, 32'hB);
+      read_check(lane_address(lane, CARCFG), 32'h0);
+      read_check(lane_address(lane, COEF), 32'(impulse[lane]) & 32'hFFF);
+    end
+    read_check(MAP + 16'(64 * 3 + 20), map_file[3 * 16 + 5]);
+  endtask
+
+  task automatic restart_software(input int page);
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_table(lane);
+    for (int beam = 0; beam < LANES; beam++)
+      write(GAIN + 16'(4 * beam), 32'(gains[beam]));
+    wait_page_known(status);
+    write(MAPCOMMIT, 32'(page));
+  endtask
+
+  // A stopped run shows active with no done or fail bit
+  task automatic check_bist_stopped(input string when);
+    logic [63:0] captured;
+    bist_scan(1'b1, 1'b0, captured);
+    if (!captured[0] || captured[17:1] != 17'h0 || captured[34:18] != 17'h0)
+      fail($sformatf("MBIST register %s: active %0b done %05h fail %05h", when, captured[0],
+                     captured[17:1], captured[34:18]));
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -860,75 +943,15 @@ module rbs_top_tb;
     $display("carriers: %0d script lines, %0d output frames", lines, frames_seen);
   endtask
 
-  task automatic run_core_reset();
-    logic [31:0] status;
-    logic [31:0] unused;
-    int in_flight;
-    int first;
-
-    impulse_setup(2);
-    wait_point(2, 200);
-
-    // Write in flight
-    fork
-      u_ahb.transfer(1'b1, GAIN + 16'h4, 3'd2, 32'h0ABC, unused, in_flight);
-      begin
-        wait_after_address(0);
-        core_rst_n = 1'b0;
-        ready_exempt = 1'b1;
-        for (int beam = 0; beam < LANES; beam++)
-          gain[beam] = 256;
-      end
-    join
-    if (in_flight != ERROR)
-      fail($sformatf("write in flight over the core reset got response %0d", in_flight));
-    repeat (20) @(posedge core_clk);
-
-    // Access in the first hclk cycle after release
-    @(posedge hclk);
-    core_rst_n <= 1'b1;
-    u_ahb.transfer_now(1'b1, GAIN + 16'h8, 3'd2, 32'h0123, unused, first);
-    if (first == OKAY)
-      gain[2] = 32'h123;
-    else if (first != ERROR)
-      fail($sformatf("first access after core reset got response %0d", first));
-    repeat (8) @(posedge core_clk);
-    ready_exempt = 1'b0;
-
-    // Reset outcome
-    wait_page_known(status);
-    if (status[4] || status[12])
-      fail($sformatf("page still valid after core reset, MAPSTAT %08h", status));
-    for (int beam = 0; beam < LANES; beam++)
-      read_check(GAIN + 16'(4 * beam), 32'(gain[beam]));
-    read_check(CORESTAT, 32'h0, 32'h00F);
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_check(lane_address(lane, STATUS), 32'h0, 32'hB);
-      read_check(lane_address(lane, CARCFG), 32'h0);
-      read_check(lane_address(lane, COEF), 32'(impulse[lane]) & 32'hFFF);
-    end
-    read_check(MAP + 16'(64 * 2 + 20), map_file[2 * 16 + 5]);
-    $display("core reset: in-flight write ERROR, first access response %0d", first);
-
-    // Software starts again
-    for (int lane = 0; lane < LANES; lane++)
-      lane_table(lane);
-    for (int beam = 0; beam < LANES; beam++)
-      write(GAIN + 16'(4 * beam), 32'(gains[beam]));
-    wait_page_known(status);
-    write(MAPCOMMIT, 32'd2);
-    wait_point(4, 100);
-    for (int lane = 0; lane < LANES; lane++)
-      write(lane_address(lane, CTRL), 32'h1);
-    drain();
-  endtask
-
-  task automatic run_fabric_reset();
+  // Fabric resets alone, then a test reset, a core reset and joint resets,
+  // all in mid-traffic
+  task automatic run_resets();
     logic [31:0] status;
     logic [31:0] unused;
     logic [31:0] value;
     int in_flight;
     int first;
+    int waits;
 
     impulse_setup(3);
     wait_point(1, 100);
@@ -946,6 +969,17 @@ module rbs_top_tb;
       read_check(lane_address(lane, CTRL), 32'h1);
       read_check(lane_address(lane, CARCFG), CARRIER_ALL);
     end
+
+    // Slot map read on the first edge after a fabric reset
+    @(posedge hclk);
+    #4;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    release_resets(1'b0);
+    access_on_edge(1, 1'b0, MAP + 16'(64 * 3 + 8), 32'h0, first, value, waits);
+    if (first != OKAY || value !== map_file[3 * 16 + 2] || waits != FIRST_MAP_WAITS)
+      fail($sformatf("map read on the first edge after a fabric reset: response %0d, %08h, %0d wait states",
+                     first, value, waits));
 
     // Fabric reset in the first cycle of an ERROR response
     fork
@@ -988,9 +1022,9 @@ module rbs_top_tb;
       read_check(GAIN + 16'(4 * beam), 32'(gains[beam]));
     read_check(lane_address(2, CARFRQ + 12), 32'h13579);
     if (value == 0)
-      $display("fabric reset: write in the data phase dropped");
+      $display("resets: write in the data phase dropped");
     else
-      $display("fabric reset: write in the data phase completed in the core");
+      $display("resets: write in the data phase completed in the core");
 
     // Test reset alone
     wait_point(3, 100);
@@ -998,6 +1032,165 @@ module rbs_top_tb;
     for (int beam = 0; beam < LANES; beam++)
       read_check(GAIN + 16'(4 * beam), beam == 3 ? 32'h654 : 32'(gains[beam]));
     read_check(CORESTAT, 32'h10F, 32'h10F);
+
+    // Core reset alone, with a write in flight
+    wait_point(4, 200);
+    fork
+      u_ahb.transfer(1'b1, GAIN + 16'h4, 3'd2, 32'h0ABC, unused, in_flight);
+      begin
+        wait_after_address(0);
+        core_rst_n = 1'b0;
+        ready_exempt = 1'b1;
+        for (int beam = 0; beam < LANES; beam++)
+          gain[beam] = 256;
+      end
+    join
+    if (in_flight != ERROR)
+      fail($sformatf("write in flight over the core reset got response %0d", in_flight));
+    repeat (20) @(posedge core_clk);
+
+    // Access in the first hclk cycle after release
+    @(posedge hclk);
+    core_rst_n <= 1'b1;
+    u_ahb.transfer_now(1'b1, GAIN + 16'h8, 3'd2, 32'h0123, unused, first);
+    if (first == OKAY)
+      gain[2] = 32'h123;
+    else if (first != ERROR)
+      fail($sformatf("first access after core reset got response %0d", first));
+    repeat (8) @(posedge core_clk);
+    ready_exempt = 1'b0;
+    check_core_reset_outcome(status);
+    $display("resets: core write in flight ERROR, first access after the core reset response %0d", first);
+    restart_software(3);
+    wait_point(6, 100);
+    for (int lane = 0; lane < LANES; lane++)
+      write(lane_address(lane, CTRL), 32'h1);
+
+    // Joint resets, one access each on a chosen edge after the release
+    wait_point(8, 100);
+    ready_exempt = 1'b1;
+    joint_reset_then(1, 1'b0, MAP + 16'(64 * 3 + 20), 32'h0, first, value, waits);
+    if (first != OKAY || value !== map_file[3 * 16 + 5] || waits != FIRST_MAP_WAITS)
+      fail($sformatf("map read on edge 1 after a joint reset: response %0d, %08h, %0d wait states",
+                     first, value, waits));
+    access_on_edge(1, 1'b0, MAP + 16'(64 * 3 + 20), 32'h0, first, value, waits);
+    if (first != OKAY || value !== map_file[3 * 16 + 5] || waits != MAP_WAITS)
+      fail($sformatf("second map read after a joint reset: response %0d, %08h, %0d wait states",
+                     first, value, waits));
+    joint_reset_then(1, 1'b1, MAP + 16'(64 * 9), map_file[16 * 9], first, value, waits);
+    if (first != ERROR)
+      fail($sformatf("map write on edge 1 after a joint reset got response %0d", first));
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      joint_reset_then(edge_number, 1'b0, MAPSTAT, 32'h0, first, value, waits);
+      if (first != OKAY || value[18] != (edge_number <= 3) || value[17])
+        fail($sformatf("MAPSTAT read on edge %0d after a joint reset: response %0d, %08h",
+                       edge_number, first, value));
+    end
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      joint_reset_then(edge_number, 1'b1, GAIN + 16'(4 * edge_number), 32'(16 * edge_number),
+                       first, value, waits);
+      if (first != (edge_number <= 2 ? ERROR : OKAY))
+        fail($sformatf("core write on edge %0d after a joint reset got response %0d", edge_number, first));
+    end
+    gain[3] = 48;
+    repeat (8) @(posedge core_clk);
+    ready_exempt = 1'b0;
+    check_core_reset_outcome(status);
+    $display("resets: joint resets gave the refusal window of the specification");
+    restart_software(3);
+    wait_point(10, 300);
+    for (int lane = 0; lane < LANES; lane++)
+      write(lane_address(lane, CTRL), 32'h1);
+    drain();
+  endtask
+
+  // Memory BIST held by the TAP through a core reset and a joint reset
+  task automatic run_bist_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [3:0]  captured_ir;
+    logic [63:0] captured;
+    int response;
+    int waits;
+
+    u_tap.reset_logic();
+    impulse_setup(2);
+    wait_point(1, 100);
+
+    // First run after the test reset, stopped by a core reset alone
+    u_tap.shift_ir(MBIST_CODE, captured_ir);
+    bist_stopping = 1'b1;
+    ready_exempt = 1'b1;
+    bist_scan(1'b1, 1'b0, captured);
+    repeat (24) @(posedge core_clk);
+    bist_strict = 1'b1;
+    repeat (600) @(posedge core_clk);
+    @(posedge core_clk);
+    #2;
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge core_clk);
+    release_resets(1'b1);
+    access_on_edge(1, 1'b0, MAP + 16'(64 * 2), 32'h0, response, value, waits);
+    if (response != ERROR)
+      fail($sformatf("map read on the first edge after a core reset in BIST got response %0d, %08h",
+                     response, value));
+    read(MAPSTAT, status);
+    if (!status[19])
+      fail($sformatf("MAPSTAT %08h after a core reset in BIST", status));
+    check_bist_stopped("after the core reset");
+    repeat (BIST_RUN_CYCLES) @(posedge core_clk);
+    check_bist_stopped("a whole run after the core reset");
+
+    // A second run through the TAP, to its end
+    bist_strict = 1'b0;
+    bist_scan(1'b0, 1'b0, captured);
+    bist_scan(1'b1, 1'b0, captured);
+    repeat (24) @(posedge core_clk);
+    bist_strict = 1'b1;
+    repeat (BIST_RUN_CYCLES) @(posedge core_clk);
+    bist_scan(1'b1, 1'b0, captured);
+    if (captured[17:1] != 17'h1FFFF || captured[34:18] != 17'h0 || !captured[0])
+      fail($sformatf("second BIST run: done %05h fail %05h active %0b", captured[17:1], captured[34:18],
+                     captured[0]));
+
+    // Joint reset while the TAP holds BIST
+    @(posedge hclk);
+    #4;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    release_resets(1'b0);
+    access_on_edge(1, 1'b0, MAP + 16'(64 * 2), 32'h0, response, value, waits);
+    if (response != ERROR)
+      fail($sformatf("map read on the first edge after a joint reset in BIST got response %0d, %08h",
+                     response, value));
+    read(MAPSTAT, status);
+    if (!status[19])
+      fail($sformatf("MAPSTAT %08h after a joint reset in BIST", status));
+    check_bist_stopped("after the joint reset");
+    repeat (BIST_RUN_CYCLES) @(posedge core_clk);
+    check_bist_stopped("a whole run after the joint reset");
+
+    // BIST ends and software reloads
+    bist_strict = 1'b0;
+    bist_scan(1'b0, 1'b0, captured);
+    repeat (40) @(posedge core_clk);
+    ready_exempt = 1'b0;
+    bist_stopping = 1'b0;
+    wait_page_known(status);
+    if (status[19] || status[4] || status[12])
+      fail($sformatf("MAPSTAT %08h after BIST", status));
+    for (int lane = 0; lane < LANES; lane++) begin
+      impulse_lane(lane, impulse[lane]);
+      lane_table(lane);
+    end
+    for (int beam = 0; beam < LANES; beam++)
+      write(GAIN + 16'(4 * beam), 32'(gains[beam]));
+    write_page(7);
+    write(MAPCOMMIT, 32'd7);
+    wait_point(4, 300);
+    for (int lane = 0; lane < LANES; lane++)
+      write(lane_address(lane, CTRL), 32'h1);
     drain();
   endtask
 
@@ -1360,15 +1553,15 @@ module rbs_top_tb;
       descriptor[entry] = 64'h8000;
     for (int line = 0; line < SCRIPT_LINES; line++)
       script[line] = {OP_END, 48'h0};
-    $readmemh("tb/vectors/top_maps.hex", map_file);
+    $readmemh("tests/cases/top_maps.hex", map_file);
     if (scripted) begin
-      $readmemh({"tb/vectors/top_", test_name, "_setup.hex"}, script);
-      $readmemh({"tb/vectors/top_", test_name, "_out.hex"}, script_out);
+      $readmemh({"tests/cases/top_", test_name, "_setup.hex"}, script);
+      $readmemh({"tests/cases/top_", test_name, "_out.hex"}, script_out);
       for (int line = SCRIPT_LINES - 1; line >= 0; line--)
         if (script[line][51:48] == OP_END)
           script_frames = int'(script[line][31:0]);
     end else begin
-      $readmemh({"tb/vectors/top_", vector_name, ".hex"}, descriptor);
+      $readmemh({"tests/cases/top_", vector_name, ".hex"}, descriptor);
     end
   endtask
 
@@ -1379,8 +1572,8 @@ module rbs_top_tb;
     vector_name = test_name == "skew" ? $sformatf("skew%0d", skew) : test_name;
     workload = test_name == "workload";
     scripted = workload || test_name == "carriers";
-    seed = test_name == "workload"     ? 11 : test_name == "core_reset" ? 12 :
-           test_name == "fabric_reset" ? 13 : test_name == "pages"      ? 14 :
+    seed = test_name == "workload"     ? 11 : test_name == "resets"     ? 12 :
+           test_name == "bist_reset"   ? 13 : test_name == "pages"      ? 14 :
            test_name == "reload"       ? 15 : test_name == "unread"     ? 16 :
            test_name == "skew"         ? 17 : test_name == "bist"       ? 18 :
            test_name == "refused"      ? 19 : test_name == "bubbles"    ? 20 : 21;
@@ -1402,8 +1595,10 @@ module rbs_top_tb;
       set_offsets(0, skew * 2 / 3, skew / 3, skew, 6);
     else if (test_name == "pages")
       set_offsets(0, 0, 0, 0, 11);
-    else if (test_name == "core_reset")
-      set_offsets(0, 0, 0, 0, 8);
+    else if (test_name == "resets")
+      set_offsets(0, 0, 0, 0, 12);
+    else if (test_name == "bist_reset")
+      set_offsets(0, 0, 0, 0, 7);
     else if (test_name == "bist")
       set_offsets(0, 0, 0, 0, 9);
     else if (test_name == "reload")
@@ -1440,8 +1635,8 @@ module rbs_top_tb;
     case (test_name)
       "workload":     run_workload();
       "carriers":     run_carriers();
-      "core_reset":   run_core_reset();
-      "fabric_reset": run_fabric_reset();
+      "resets":       run_resets();
+      "bist_reset":   run_bist_reset();
       "pages":        run_pages();
       "reload":       run_reload();
       "unread":       run_unread();

@@ -325,6 +325,27 @@ def test_bist_refuses_memories_and_clears_pages():
     assert bench.top.in_ready(0)
 
 
+def test_core_reset_stops_bist_without_ending_it():
+    bench = Bench(frames=3)
+    while bench.stream[0] < bench.base[0] + FRAME_SAMPLES + 200:
+        bench.step()
+    bench.top.bist_start()
+    bench.wait(50)
+    bench.top.core_reset(True)
+    bench.top.fabric_reset()
+    bench.wait(5)
+    bench.top.core_reset(False)
+    bench.wait(10)
+    assert bench.top.bist and bench.top.bist_done == 0 and bench.top.bist_fail == 0
+    assert not any(bench.top.in_ready(lane) for lane in range(LANES))
+    assert bench.top.access(False, ADDR_MAP)[0]
+    assert bench.top.access(False, lane_address(2, SINE))[0]
+    assert bench.top.access(False, ADDR_MAPSTAT)[1] >> 19 & 1
+    bench.top.bist_stop()
+    bench.top.bist_start()
+    assert bench.top.bist_done == 0x1FFFF
+
+
 def test_address_decode():
     top = Top()
     assert top.access(False, ADDR_ID) == (False, ID_VALUE)

@@ -110,9 +110,9 @@ in `build/handoff`.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog: package, common wrappers (SRAMs, clock gate, synchronizers, March C- engine), lane, top |
-| `tb/` | self-checking lane and top benches and their vectors |
+| `tb/` | self-checking lane and top benches |
 | `model/` | bit-exact reference model and the vector generators |
-| `tests/` | model tests, reset, BIST and scan shift simulations |
+| `tests/` | model tests, the benches' generated cases (`tests/cases/`), reset, BIST and scan shift simulations |
 | `constraints/` | SDC of both levels for the modes `func`, `shift` and `mbist` |
 | `flow/` | flow settings and Tcl hooks per level, driven by make |
 | `scripts/` | floorplan and scan check of a placed database |
