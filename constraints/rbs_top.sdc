@@ -185,20 +185,25 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # The system releases hresetn on a rising edge of hclk and jtag_trst_n on
 # one of jtag_tck, and both clear their domains directly. Each is timed as
-# an input of its own clock, so recovery and removal are checked at every
-# register that it clears.
-set_input_delay  {*}$fabric_reference -max $ahb_budget [get_ports hresetn]
-set_input_delay  {*}$fabric_reference -min 0.0         [get_ports hresetn]
+# an input of its own clock with half of its period, so recovery and
+# removal are checked at every register that it clears.
+set hresetn_budget [expr {0.5 * $fabric_period}]
+set_input_delay  {*}$fabric_reference -max $hresetn_budget [get_ports hresetn]
+set_input_delay  {*}$fabric_reference -min 0.0             [get_ports hresetn]
+set_input_delay  {*}$test_reference -max [expr {0.5 * $test_period}] [get_ports jtag_trst_n]
+set_input_delay  {*}$test_reference -min 0.0 [get_ports jtag_trst_n]
 
 # hresetn also clears the crossing reset synchronizers on core_clk with
-# core_rst_n. Their release is taken on core_clk by two flops, so that path
-# carries no fabric budget.
-set_false_path -from [get_ports hresetn] -to [get_clocks core_clk]
+# core_rst_n, which release on core_clk. The bound counts from the hclk
+# edge, so it is the system's half period and one core period.
+set_max_delay [expr {$hresetn_budget + 8.5}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
-# TDO is cleared too, and it is clocked on the falling edge, half a period
-# after the release. The system gets a quarter of the period.
-set_input_delay  {*}$test_reference -max [expr {0.25 * $test_period}] [get_ports jtag_trst_n]
-set_input_delay  {*}$test_reference -min 0.0 [get_ports jtag_trst_n]
+# TDO is cleared by jtag_trst_n too, on the falling edge half a period after
+# the release. Until the next rising edge the TAP stays in Test-Logic-Reset,
+# where TDO takes 0, its reset value, so a late release cannot change what
+# it captures. The TAP asserts this state at that edge.
+set_false_path -from [get_ports jtag_trst_n] -to [get_pins {u_tap.tdo*/RESET_B}]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -12,7 +12,7 @@ TOP_RTL := $(shell python3 -c 'import glob, json; \
   print(" ".join(f for g in json.load(open("design.json"))["files"] for f in sorted(glob.glob(g))))')
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-lane-views top-check top-timing \
-        top-grt-placed top-grt-cts top-early top-picture top-ci top-clean top-stamp-force
+        top-grt-placed top-grt-cts top-early top-picture top-route-picture top-ci top-clean top-stamp-force
 
 # ----------------------------------------------------------------------------
 # Lane views
@@ -70,6 +70,7 @@ TOP_cts_INPUTS       = $(addprefix flow/rbs_top/,cts_pre.tcl cts_post.tcl) const
                        "$(TOP_SETTINGS)Clock tree"
 TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/antenna_diodes.tcl $(TOP_SETTINGS)Routing
 TOP_route_INPUTS     = $(TOP_SETTINGS)Routing
+TOP_eco_INPUTS       = flow/rbs_top/eco.tcl
 
 $(TOP_STAMPS)/%.hash: top-stamp-force
 	+@flow/common/stamp.sh $@ $(TOP_$*_INPUTS)
@@ -111,9 +112,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.hash
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final report extracts, writes the netlist and DEF, and streams the GDS.
-$(TOP_BUILD)/final.odb: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish do-gds
+# The last few violations are repaired on the routed, extracted database
+# before the final report, which extracts again, writes the netlist and DEF,
+# and streams the GDS.
+$(TOP_BUILD)/final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.hash
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/rbs_top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
@@ -190,6 +196,11 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(abspath $(TOP_BUILD))/reports/place.png \
 	  openroad -gui -no_init -exit -threads $(TOP_THREADS) flow/rbs_top/image.tcl
 	convert $(TOP_BUILD)/reports/place.png -colors 32 PNG8:runs/rbs_top_place.png
+
+top-route-picture: $(TOP_BUILD)/final.odb
+	mkdir -p $(TOP_BUILD)/reports runs
+	$(PYTHON_EXE) flow/rbs_top/route_image.py $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/route.png
+	convert $(TOP_BUILD)/reports/route.png -colors 32 PNG8:runs/rbs_top_route.png
 
 top-ci: top-place top-check top-early
 

@@ -151,6 +151,11 @@ module rbs_tap (
   // Test data out
   // ==========================================================================
 
+  // The release of rst_n is timed to the rising edge alone. At the falling
+  // edge that follows, the TAP must still be in Test-Logic-Reset, so that
+  // tdo takes 0, its reset value, whatever the release's delay.
+  a_release_in_reset : assert property (@(negedge tck) $rose(rst_n) |-> (state == TEST_LOGIC_RESET));
+
   always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       tdo <= 1'b0;
