@@ -239,8 +239,86 @@ while the lane is disabled, so a write followed at once by its use is not
 possible. Both loads therefore give the macro the same word at every
 write, and no input can show the mutant at a port.
 
-4 Not checked
+4 Power window
+==============
+
+Power and IR drop take their activity from each bench's workload run.
+Without a window it was averaged over the whole run, most of which is
+configuration, so the beams carried samples in 5.4% of the top's run and
+54% of the lane's. Each workload run now prints ``power_start_ns`` and
+``power_end_ns``, and ``[power] from_ns`` and ``to_ns`` of both
+configurations name them. No run was lengthened. The twelve top runs take
+3.9 s and the nine lane runs 0.4 s.
+
+The lane's window runs from the edge that accepts the first workload sample
+to the edge that accepts the last, 1,552 samples (three frames and 16
+samples). The run fails if any cycle in between accepts no sample, which
+was seen once with the bubbles stimulus in place of the workload
+(``1576 samples accepted over 2750 cycles``). The top's window runs from
+the first output frame start to the edge that accepts the last input
+sample of the four beams, 1,515 cycles or 2.96 frames. Before the first
+output frame the banks are only written, and after the last input sample
+only read. The windows printed by the two runs are given below.
+
+.. code-block:: text
+
+   lane  FIGURE power_start_ns 10999     FIGURE power_end_ns 24198
+   top   FIGURE power_start_ns 239791    FIGURE power_end_ns 252683
+
+The activity in the window is given in the following table, as the share of
+the window in which each enable is high, from the power check's activity
+input.
+
+================================ =============== =========================
+Signal                           Lane            Top
+================================ =============== =========================
+``in_valid``, ``in{b}_valid``    100%            100% on every beam
+Coefficient SRAM, ``A_MEN``      99.93%          in the lane's own run
+Sine SRAM, ``A_MEN``             99.87%          in the lane's own run
+Bank 0 of each lane, A and B     --              33.8% and 66.2%
+Bank 1 of each lane, A and B     --              66.2% and 33.8%
+Slot map, port A (``hclk``)      --              25.0%
+Slot map, port B                 --              100%
+================================ =============== =========================
+
+Every bank is accessed in every cycle of the window, by port A or port B,
+and each pair takes one write and one read a cycle. The split between the
+ports follows the frames in the window, since bank 1 is written in two of
+them and bank 0 in one. The lane SRAMs miss the first one and two cycles,
+which the first sample takes to reach their read stages. The slot map's
+port A falls short of an access each cycle. It runs on ``hclk`` and only
+the run's AHB map reads use it, one every four ``hclk`` cycles (1,100 reads
+in 4,402 cycles), which is the AHB slave's rate for a map read. The
+lanes' SRAMs are not seen at the top, which counts each lane with the power
+of its own run.
+
+The power before and after is given in the following table (mW, typical
+corner). The figures before are the whole-run figures of the run table.
+The lane's come from ``signoff run signoff/rbs_lane.toml --only
+lock,design,bench,power --out build/pwin/lane``, and the top's from
+``signoff run signoff/rbs_top.toml -D top_build=build/rbs_top_h --only
+power --out build/pwin/top``. That run counts each lane at its whole-run
+28.46 mW. The last column comes from a copy of the top's configuration in
+the build folder with ``macro_mw.rbs_lane = 39.952``, the lane's windowed
+figure, and is an estimate because the lanes enter as fixed figures.
+
+================================ ========== ============ ==================
+Part                             Before     Window       Window, lanes at
+                                                         39.95 mW
+================================ ========== ============ ==================
+Lane SRAMs                       5.25       9.06         --
+Rest of the lane                 23.21      30.89        --
+Lane                             28.46      39.95        --
+Banks                            3.7        39.32        39.32
+Slot map                         0.4        3.51         3.51
+Rest of the top's own cells      25.2       40.78        40.78
+Four lanes                       113.83     113.83       159.81
+Block                            143.09     197.45       243.43
+================================ ========== ============ ==================
+
+5 Not checked
 =============
 
 Gate-level simulation, equivalence and every layout check were not part of
-this run.
+this run. Coverage, mutants, gate-level simulation and IR drop were not run
+with the power window of section 4.

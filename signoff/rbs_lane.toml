@@ -35,6 +35,15 @@ name = "mbist"
 sdc = ["constraints/rbs_lane.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+# Activity over the workload's back-to-back samples only
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 

@@ -85,6 +85,10 @@ sources.VDD = [["TopMetal1", 765.0, 1804.0], ["TopMetal1", 2265.0, 1804.0], ["To
 sources.VSS = [["TopMetal1", 715.0, 1804.0], ["TopMetal1", 2215.0, 1804.0], ["TopMetal1", 3715.0, 1804.0],
                ["TopMetal2", 1.0, 1642.5], ["TopMetal2", 4479.0, 1642.5]]
 
+# Activity from the first output frame to the last input sample
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -140,6 +140,10 @@ module rbs_lane_tb;
   int          first_sof_outputs = 0;
   int          last_sof_cycle = -1;
   int          last_sof_outputs = 0;
+  int          first_accept_cycle = -1;
+  int          last_accept_cycle = -1;
+  longint      first_accept_ns = -1;
+  longint      last_accept_ns = -1;
 
   // ==========================================================================
   // Clock and watchdog
@@ -186,6 +190,8 @@ module rbs_lane_tb;
         $display("FIGURE samples_per_cycle %.4f",
                  real'(last_sof_outputs - first_sof_outputs) / real'(last_sof_cycle - first_sof_cycle));
       end
+      $display("FIGURE power_start_ns %0d", first_accept_ns);
+      $display("FIGURE power_end_ns %0d", last_accept_ns);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -310,6 +316,12 @@ module rbs_lane_tb;
         fail("sample accepted during reset or BIST");
       end else begin
         samples_in++;
+        if (first_accept_cycle < 0) begin
+          first_accept_cycle = int'(cycle);
+          first_accept_ns = longint'($realtime);
+        end
+        last_accept_cycle = int'(cycle);
+        last_accept_ns = longint'($realtime);
         start_expected = sample_start;
         if (sample_emits) begin
           entry.accept_cycle = cycle;
@@ -535,6 +547,12 @@ module rbs_lane_tb;
           if (next_expect != command[31:0] || outputs + flushed != command[31:0]) begin
             fail($sformatf("%0d outputs expected, %0d due, %0d checked and %0d cut off",
                            command[31:0], next_expect, outputs, flushed));
+          end
+
+          // The power window needs every sample of the workload back to back
+          if (run_name == "workload" && samples_in != last_accept_cycle - first_accept_cycle + 1) begin
+            fail($sformatf("%0d samples accepted over %0d cycles", samples_in,
+                           last_accept_cycle - first_accept_cycle + 1));
           end
         end
         default: begin

@@ -305,6 +305,7 @@ module rbs_top_tb;
   // Beam drivers
   bit ready_exempt = 1'b0;
   int ready_low [LANES] = '{0, 0, 0, 0};
+  longint last_accept_ns [LANES] = '{-1, -1, -1, -1};
 
   logic [19:0] next_sample [LANES];
   logic        next_sof    [LANES];
@@ -321,6 +322,7 @@ module rbs_top_tb;
           frame_impulse[beam][((int'(stream[beam]) - base[beam]) / FRAME) % 32] = impulse_now[beam];
         stream[beam]++;
         gap[beam] = gap_before(beam, stream[beam]);
+        last_accept_ns[beam] = longint'($realtime);
       end
       next_sample[beam] = 20'(input_word(beam, stream[beam]));
       next_sof[beam]    = sof_flag(beam, stream[beam]);
@@ -439,6 +441,7 @@ module rbs_top_tb;
   bit          match_next_alternate;
   int          mismatches = 0;
   longint      first_sof_edge = -1;
+  longint      first_sof_ns = -1;
   longint      sof_edges [64];
   longint      last_sample_edge = 0;
   bit          checker_off = 1'b0;
@@ -454,8 +457,10 @@ module rbs_top_tb;
   function automatic void open_frame();
     in_frame = 1'b1;
     position = 0;
-    if (first_sof_edge < 0)
+    if (first_sof_edge < 0) begin
       first_sof_edge = core_edges;
+      first_sof_ns = longint'($realtime);
+    end
     if (frames_seen < 64)
       sof_edges[frames_seen] = core_edges;
     if (scripted) begin
@@ -893,6 +898,7 @@ module rbs_top_tb;
     int entries;
     real ratio;
     longint start_ns;
+    longint end_ns;
 
     wait_page_known(status);
     play_script(entries);
@@ -918,6 +924,14 @@ module rbs_top_tb;
     $display("FIGURE samples_per_cycle %0.4f", ratio);
     $display("FIGURE traffic_start_ns %0d", start_ns);
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+
+    // Power window, from the first output frame to the last input sample
+    end_ns = last_accept_ns[0];
+    for (int beam = 1; beam < LANES; beam++)
+      if (last_accept_ns[beam] < end_ns)
+        end_ns = last_accept_ns[beam];
+    $display("FIGURE power_start_ns %0d", first_sof_ns);
+    $display("FIGURE power_end_ns %0d", end_ns);
     $display("workload: %0d script lines, %0d output frames over %0d cycles", entries, frames_seen,
              last_sample_edge - first_sof_edge + 1);
   endtask
