@@ -610,4 +610,13 @@ Commit     Change
 9d347cf    RTL freeze. Later RTL changes need a reason from a report, a review
            finding or a failing test, named in the commit and in the run
            record that follows it.
+(this)     The BIST control's synchronizer of the TAP's BIST level, its mode
+           register and its start toggle's last value, and the fabric's
+           BIST synchronizer, take no reset, so that a core or joint reset
+           during BIST neither lets samples in nor restarts the run, and a
+           MAP read after a joint reset does not reach a BIST-held macro
+           (failing bench run ``bist_reset``). The TAP asserts that it is
+           still in Test-Logic-Reset at the first falling edge after
+           ``jtag_trst_n`` is released, the reason for the TDO timing
+           exception (design review S6).
 ========== ====================================================================

@@ -5,7 +5,6 @@
 module rbs_bist_control (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_sync_n,
 
   // From the TAP
   input  logic        tap_active,
@@ -28,11 +27,14 @@ module rbs_bist_control (
   logic        start_pending;
   logic [16:0] done_early;
 
+  // The TAP's levels are sampled without a reset, because only the TAP ends
+  // BIST. A cleared copy would drop the mode through a core reset, and a
+  // cleared toggle would read as a new start when the reset ends.
   rbs_sync #(
     .WIDTH (2)
   ) u_control_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({tap_active, tap_start_toggle}),
     .q     ({active_seen, toggle_seen})
   );
@@ -41,30 +43,29 @@ module rbs_bist_control (
   // Mode
   // ==========================================================================
 
-  // The reset is synchronous because the mode drives the BIST enable of every
-  // macro.
+  // The mode has no reset, so the lanes leave a core reset already in BIST
+  // while the TAP holds it. It changes only on clock edges because it drives
+  // the BIST enable of every macro.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      mode <= 1'b0;
-    end else begin
-      mode <= active_seen;
-    end
+    mode <= active_seen;
   end
 
   // ==========================================================================
   // Start
   // ==========================================================================
 
+  always_ff @(posedge clk) begin
+    toggle_last <= toggle_seen;
+  end
+
   // The start pulse waits until the mode is up, since the lanes and the
   // wrappers take their BIST state from it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_last   <= 1'b0;
       start_pending <= 1'b0;
       start         <= 1'b0;
     end else begin
-      toggle_last <= toggle_seen;
-      start       <= 1'b0;
+      start <= 1'b0;
       if (!active_seen) begin
         start_pending <= 1'b0;
       end else if (start_pending && mode) begin

@@ -418,8 +418,8 @@ module rbs_top (
   // AHB-Lite slave
   // ==========================================================================
 
-  // The core and BIST states are synchronized on the crossing reset to keep
-  // them valid through a fabric reset alone.
+  // The core state is synchronized on the crossing reset to keep it valid
+  // through a fabric reset alone.
   rbs_sync u_core_running_sync (
     .clk   (hclk),
     .rst_n (fabric_crossing_reset_n),
@@ -428,12 +428,14 @@ module rbs_top (
   );
 
   // Both the TAP level and the core mode are taken. Memory accesses then stay
-  // refused until the macros have left BIST.
+  // refused until the macros have left BIST. The BIST state has no reset,
+  // since BIST outlasts a joint reset and a cleared copy would let a MAP read
+  // through to a macro that is still in BIST.
   rbs_sync #(
     .WIDTH (2)
   ) u_bist_sync (
     .clk   (hclk),
-    .rst_n (fabric_crossing_reset_n),
+    .rst_n (1'b1),
     .d     ({tap_active, bist_mode}),
     .q     (bist_seen)
   );
@@ -568,7 +570,6 @@ module rbs_top (
   rbs_bist_control u_bist (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
-    .rst_sync_n       (core_reset_sync_n),
     .tap_active       (tap_active),
     .tap_start_toggle (tap_start_toggle),
     .mode             (bist_mode),
