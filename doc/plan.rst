@@ -610,7 +610,7 @@ Commit     Change
 9d347cf    RTL freeze. Later RTL changes need a reason from a report, a review
            finding or a failing test, named in the commit and in the run
            record that follows it.
-(this)     The BIST control's synchronizer of the TAP's BIST level, its mode
+6a03c39    The BIST control's synchronizer of the TAP's BIST level, its mode
            register and its start toggle's last value, and the fabric's
            BIST synchronizer, take no reset, so that a core or joint reset
            during BIST neither lets samples in nor restarts the run, and a
