@@ -104,6 +104,12 @@ utl::info FLW 980 "$destroyed signal nets are routed again after the repair."
 global_connect
 global_route -end_incremental
 
+# Long nets laid again can break the antenna rule where the first routing
+# had not. Diodes and jumpers go in on the global routes first, as in the
+# routing stage, so that fewer rounds follow detailed routing.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -125,6 +131,10 @@ set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 if {$violations > 0} {
   utl::error FLW 982 "The repaired top has $violations routing violations."
+}
+
+if {[check_antennas]} {
+  utl::error FLW 984 "The repaired top has antenna violations."
 }
 
 filler_placement $::env(FILL_CELLS)
