@@ -72,11 +72,9 @@ switch -- $lane_mode {
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-# The top's timing views leave the clock port undriven, because
-# write_timing_model would count that driver into every arc.
-if {[info exists ::env(LANE_VIEWS)]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-} else {
+# The timing views leave every port undriven, because their arcs are
+# measured over a range of input slews and a driver would count into each.
+if {![info exists ::env(LANE_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
@@ -88,8 +86,14 @@ set_load 0.030 $north_outputs
 # Port budgets
 # ----------------------------------------------------------------------------
 
+# The timing views count every port from the clock edge at the lane's pin,
+# and the top's own budgets then apply at the top's pins.
 source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival core_clk]
+if {[info exists ::env(LANE_VIEWS)]} {
+  set core_reference [list -clock core_clk]
+} else {
+  set core_reference [at_mean_arrival core_clk]
+}
 
 # Beam input on the south edge. The top's budget of 3.4 ns at its own pins
 # grows by 1.35 ns through the port buffers and the port band.

@@ -93,9 +93,28 @@ set_load 0.050 [get_ports {out*_i* out*_q* out*_valid out*_sof}]
 set_load 0.030 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 source /opt/signoff/sdc.tcl
-set core_reference   [at_mean_arrival core_clk]
-set fabric_reference [at_mean_arrival fabric_clk]
-set test_reference   [at_mean_arrival test_clk]
+
+# Port budgets count from the mean clock arrival at the registers, which
+# sign-off takes with each lane and SRAM as a block. Flat timing reads the
+# lanes' registers as cells, clocked 0.13 ns (fast) to 0.34 ns (slow)
+# before the top's, so there the reference is chosen among the top's own.
+proc top_reference {clock} {
+  if {![llength [get_cells -quiet -filter "ref_name == rbs_lane && is_hierarchical" *]]} {
+    return [at_mean_arrival $clock]
+  }
+  set skip [lsort -unique [lmap macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    get_property $macro ref_name }]]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $skip] $clock] {
+    if {![string match {g_lane\[*\].u_lane/*} [get_full_name $pin]]} { dict set times $pin [lindex $corners 1] }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lsort -real -index 1 [lmap {pin time} $times { list $pin [expr {abs($time - $mean)}] }]]
+  return [list -clock $clock -reference_pin [lindex $ranked 0 0]]
+}
+set core_reference   [top_reference core_clk]
+set fabric_reference [top_reference fabric_clk]
+set test_reference   [top_reference test_clk]
 
 # In shift every port is held to half of its clock's period.
 if {$top_mode eq "shift"} {
