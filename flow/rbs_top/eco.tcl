@@ -40,14 +40,15 @@ proc instance_state {block} {
 extract_routed
 report_state "before the repair"
 
-# A database that meets every bar is written back as it is
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-set slew_misses [sta::max_slew_violation_count]
-set load_misses [sta::max_capacitance_violation_count]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses == 0 && $load_misses == 0} {
+# A database that meets every bar is left as it is
+proc misses {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+set before [misses]
+lassign $before setup_slack hold_slack slew_misses load_misses fanout_misses
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses + $load_misses + $fanout_misses == 0} {
   utl::info FLW 983 "Nothing to repair."
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
 
@@ -58,8 +59,13 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses == 0 && $load_miss
 remove_fillers
 set cells_before [instance_state $block]
 
+# Nets that the repair creates have no extracted parasitics, and were taken
+# as ideal wires: on run J the repair then reached +0.279 ns on paths that
+# read -1.9 ns once routed. The repair therefore works on the global
+# routes, whose wire RC is fitted to the extraction.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
@@ -147,4 +153,22 @@ check_placement -verbose
 extract_routed
 report_state "after the repair"
 
+# The repaired database replaces the routed one only if it is better on
+# every count and no worse on any
+set after [misses]
+set better 0
+set worse 0
+foreach was [lrange $before 0 1] now [lrange $after 0 1] {
+  if {$now < min($was, 0.0)} { incr worse }
+  if {$was < 0.0 && $now > $was} { incr better }
+}
+foreach was [lrange $before 2 end] now [lrange $after 2 end] {
+  if {$now > $was} { incr worse }
+  if {$now < $was} { incr better }
+}
+if {$worse || !$better} {
+  utl::warn FLW 985 "The repair is not kept: before $before, after $after."
+  exit
+}
+utl::info FLW 986 "The repair is kept: before $before, after $after."
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
