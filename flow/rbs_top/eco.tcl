@@ -40,10 +40,17 @@ proc instance_state {block} {
 extract_routed
 report_state "before the repair"
 
-# A database that meets every bar is left as it is
+# A database that meets every bar is left as it is. Fanout is counted from
+# the report, since sta::max_fanout_violation_count crashes here (signal 11
+# in CheckFanouts on run K).
+proc fanout_misses {} {
+  with_output_to_variable text { report_check_types -max_fanout -violators }
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
 proc misses {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_capacitance_violation_count] [fanout_misses]]
 }
 set before [misses]
 lassign $before setup_slack hold_slack slew_misses load_misses fanout_misses
