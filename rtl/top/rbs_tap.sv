@@ -153,8 +153,23 @@ module rbs_tap (
 
   // The release of rst_n is timed to the rising edge alone. At the falling
   // edge that follows, the TAP must still be in Test-Logic-Reset, so that
-  // tdo takes 0, its reset value, whatever the release's delay.
-  a_release_in_reset : assert property (@(negedge tck) $rose(rst_n) |-> (state == TEST_LOGIC_RESET));
+  // tdo takes 0, its reset value, whatever the release's delay. The flag
+  // below only serves this check.
+  logic in_reset_at_fall;
+
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset_at_fall <= 1'b1;
+    end else begin
+      in_reset_at_fall <= 1'b0;
+    end
+  end
+
+  always_ff @(negedge tck) begin
+    if (rst_n && in_reset_at_fall) begin
+      a_release_in_reset : assert (state == TEST_LOGIC_RESET);
+    end
+  end
 
   always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
