@@ -251,10 +251,10 @@ Every reset is active low and asserts asynchronously. ``core_rst_n`` may
 also be released asynchronously, because it reaches only synchronizers on
 ``core_clk``, which ``test_mode`` bypasses. ``hresetn`` and ``jtag_trst_n``
 act on their domains directly, so the system must release them just after
-a rising edge of ``hclk`` and ``jtag_tck``, within 9 ns and 10 ns of that
-edge at the block's registers. The constraints time these releases as inputs of their
-own clocks from the revision after run E. Run E bounded them to 8.5 ns
-without a hold check.
+a rising edge of ``hclk`` and ``jtag_tck``, within 10 ns and 20 ns of that
+edge at the block's registers. The constraints time both releases as inputs
+of their own clocks, with recovery and removal checked at every register
+that they clear. Run E bounded them to 8.5 ns without a hold check.
 
 At power-up ``core_rst_n`` and ``hresetn`` must be asserted together and
 overlap by at least four ``hclk`` cycles with both clocks running, because
@@ -280,14 +280,15 @@ Ports                                                                Clock    fu
 Beam inputs ``in{b}_i``, ``in{b}_q``, ``in{b}_valid``, ``in{b}_sof`` core_clk 3.4 in      20 in
 ``in{b}_ready``                                                      core_clk 3.4 out     20 out
 Beam outputs ``out{b}_*``                                            core_clk 4.25 out    20 out
-AHB-Lite inputs and ``hresetn``                                      hclk     9 in        20 in
+AHB-Lite inputs                                                      hclk     9 in        20 in
+``hresetn``                                                          hclk     10 in       20 in
 AHB-Lite outputs                                                     hclk     9 out       20 out
 ``test_mode``, ``scan_en``, ``scan_in[18:0]``                        core_clk 4.255 in    20 in
 ``scan_out[18:0]``                                                   core_clk 4.255 out   20 out
 ``scan_in[19]``, ``scan_out[19]``                                    hclk     10          20
 ``jtag_tms``, ``jtag_tdi``                                           jtag_tck 20 in       20 in
 ``jtag_tdo``, from the falling edge                                  jtag_tck 20 out      20 out
-``jtag_trst_n``                                                      jtag_tck 10 in       10 in
+``jtag_trst_n``                                                      jtag_tck 20 in       20 in
 ``core_rst_n``, to its synchronizers                                 none     8.5 max     8.5 max
 ==================================================================== ======== =========== =======
 

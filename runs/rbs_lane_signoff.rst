@@ -133,7 +133,7 @@ simulation on the final netlist needs the top's netlist and was not run. Four mu
 survive (the coefficient SRAM's enable and the March engine's element
 counter) and stay listed by the mutants check, which passes.
 
-3 Rebuilt lane
+5 Rebuilt lane
 ==============
 
 The lane was built again from a clean checkout on a new machine
@@ -156,3 +156,24 @@ Hold came out 25 ps below the earlier build's, with the same RTL and
 settings on another machine, so the flow does not repeat exactly across
 machines. The abstract of this build is written with its pin access opened
 (top routing record, section 5).
+
+6 Run at peak workload
+======================
+
+The same database was judged again with ``signoff run
+signoff/rbs_lane.toml --record`` at commit ca10b5d, after the bench gained
+its power window over the full-rate traffic (function record, section 4)
+and the lane's timing views were rewritten from its extracted parasitics
+(top closure record, section 5). The database itself was not rebuilt:
+since cdd376d the lane's constraints changed only in the branch that
+writes its views. The run passed, with the figures of the following table.
+
+============================== ===================
+Figure                         Value
+============================== ===================
+Setup slack, worst mode        +0.235 ns
+Hold slack, worst mode         +0.020 ns
+Power (peak workload window)   39.95 mW
+Static IR drop                 0.104% (1.25 mV)
+Standard-cell area             378,985 um2
+============================== ===================

@@ -1,0 +1,274 @@
+.. ==========================================================================
+.. rbs_top_closure.rst           Top closure runs after the first full pass
+.. ==========================================================================
+
+=================================
+Top closure runs
+=================================
+
+Run E (commit 18e88b3, top routing record) left six rows of the pending
+list: setup, slew and load, clock slew, DRC, mutants and flat-timing hold.
+This record gives the cause found for each, the fix, and the runs that
+judged it. Run H was built at commit 2d52ec7 and judged at the commits
+that followed it, run K is the closing build, and the repair stage was
+first tried on run E's routed database. Every run used 8 threads from
+synthesis to GDS.
+
+1 Estimate against extraction
+=============================
+
+Run E's slew and load misses were on nets that the flow's estimate had
+passed with 30% margin. A least-squares fit of sign-off's extracted net
+capacitance to routed length per layer, over the 7,387 nets of 50 um or
+more of run E (``flow/common/fit_layer_rc.py``), gave the figures in the
+following table, against the platform's estimate.
+
+========= ================== ================== ================== ==================
+Layer     Platform estimate  Extraction, typ.   Platform estimate  Extraction
+          (fF/um)            (fF/um)            (ohm/um)           (ohm/um)
+========= ================== ================== ================== ==================
+Metal2    0.169              0.135              2.54               1.12
+Metal3    0.183              0.172              1.54               0.96
+Metal4    0.166              0.159              0.63               0.71
+Metal5    0.086              0.212              0.68               0.79
+========= ================== ================== ================== ==================
+
+Metal5 carried a third of its real capacitance in every estimate, and the
+top routes its long nets (configuration bus, bank addresses) there. A bank
+address net of 516 um on Metal4 and 716 um on Metal5 was estimated at
+147 fF and extracted at 303 fF. ``flow/rbs_top/parasitics.tcl`` now sets
+the fitted values for every stage, scaled by 1.12 at the slow corner and
+0.88 at the fast one, as sign-off scales them.
+
+Three further causes were found in run E's reports:
+
+* ``test_mode`` had no buffer. The flow holds it by case analysis, so
+  ``buffer_ports`` passed it by and repair skipped its constant net: one
+  1.39 pF net from the north edge to the four lanes gave the 2.87 ns slews
+  on the lane diodes. It is buffered in the resize stage, with the case
+  analysis lifted there alone.
+* Clock sinks on long branch nets. After run H's first tree six sinks (two
+  lane clock pins, registers hung on branch nets of 600 to 1,100 um) were
+  over 150 ps at the slow corner. Sinks over ``CLOCK_SINK_SLEW`` now get a
+  buffer per 100 um group. Each SRAM also gets its own clock buffer at its
+  pin strip.
+* TopVia1 at the east end of the banks. The SRAM grid's Metal5 straps
+  ended 2 um past each bank, inside the VSS TopMetal1 strap at 905 to
+  925 um, and the clipped via arrays there broke TV1.a and TV1.b. Each SRAM
+  now has its own macro grid, and a strap end that would fall under a
+  TopMetal1 strap is carried past it. pdngen then trims the VSS straps at
+  the TopMetal1 strap's far edge, with whole 1 x 23 cut arrays.
+
+2 Resets
+========
+
+``hresetn`` and ``jtag_trst_n`` were bounded like ``core_rst_n``, with a
+maximum delay that ignored clock latency and no hold check, so removal was
+never timed (design review S6). Each is now an input of its own clock.
+Sign-off's sdc check holds a clocked input to half of its clock's period
+(``input_delay: hresetn: [0, 9] ns ... max at least 10`` on run H), so
+``hresetn`` has 10 ns and ``jtag_trst_n`` 20 ns. TDO, which ``jtag_trst_n``
+also clears, is clocked on the falling edge half a period after the
+release, and its recovery path is a false path: the TAP is still in
+Test-Logic-Reset at that edge, where TDO takes 0, and the RTL asserts that
+state (``a_release_in_reset``).
+
+``hresetn`` also enters the crossing reset synchronizers on ``core_clk``.
+With a false path there the constrained check failed (``fabric_clk to
+core_clk: no bound on the paths to u_resets.u_core_crossing.release1``),
+and a bound of 8.5 ns cannot hold a path that starts 10 ns after the
+``hclk`` edge. The bound is the budget plus one core period, 18.5 ns,
+which the sdc check rejects (``limits/func: set_max_delay: 18.5 (at most
+8.5)``). That row stands open in the pending list.
+
+3 Run H
+=======
+
+Run H carried sections 1 and 2 up to the false path on ``hresetn``. The
+flow's own figures at each stage are given in the following table.
+
+================== =========== ========= ======================================
+Stage              Setup (ns)  Hold (ns) Notes
+================== =========== ========= ======================================
+Clock tree         +0.52       +0.10     5 sink buffers, 9 SRAM clock buffers
+Global route       +0.140      +0.100    overflow 0, 322 buffers, 84 hold
+Detailed route     --          --        0 violations after antenna rounds
+================== =========== ========= ======================================
+
+Detailed routing took 37 minutes of the run's 57. Its sign-off run
+(``--only`` the layout, logic and timing checks, on the constraints of the
+following commits) gave the results in the following table, against run E.
+
+=============================== ======================= =======================
+Check                           Run E                   Run H
+=============================== ======================= =======================
+Setup, worst mode and corner    -0.008 ns               +0.120 ns
+Hold, worst mode and corner     +0.031 ns               +0.077 ns
+Slew over the limit             15 pins                 0
+Load over the limit             11 pins                 2 (386 and 365 fF
+                                                        against 300)
+Fanout over the limit           0                       2 (28 and 25 against 8)
+Clock slew, worst               159.7 ps                139.6 ps
+DRC (main decks)                98 markers (TopVia1)    0
+LVS                             clean                   clean
+Static IR drop                  0.62%                   0.58%
+=============================== ======================= =======================
+
+The two fanout misses are the lane-valid nets of two bank pairs, which a
+slew buffer of the global-route repair took over with all 28 loads, and
+which no later repair revisited.
+
+4 Repair on the routed database
+================================
+
+``flow/rbs_top/eco.tcl`` repairs the last violations on the routed
+database's own extraction, scaled as sign-off scales it. Read back from
+the database, the router took some access jogs at the banks' pins for
+non-orthogonal wires (``[ERROR DRT-1010] Unsupported non-orthogonal wire
+begin=(4148.205, 1513.72) end=(4149.6, 1514.52), layer Metal2``), so every
+signal wire is laid again on the updated global routes. On run E's routed
+database the stage's extraction gave exactly sign-off's figures before the
+repair (setup -0.008 ns, the same 15 slew pins), and its repair reached
++0.251 ns setup and +0.055 ns hold on that extraction with 29 buffers and
+14 hold buffers. Its detailed routing then needed four antenna rounds, so
+the stage now repairs antennas on the global routes first, as the routing
+stage does, and stops if any violation is left.
+
+5 Lane views and flat timing
+============================
+
+Flat timing missed hold on ``u_frames.sof_port[0]`` by 0.058 ns where the
+top's own run met it. Every arc of the path was the same in both; the
+input-delay reference had moved by 127.5 ps, because in flat timing
+``at_mean_arrival`` also counted the lanes' registers, which are clocked
+before the top's. The top's constraints now take that reference among the
+top's own registers when the lanes are hierarchical, and are unchanged for
+sign-off.
+
+The lane's views were also off on almost every edge pin against flat
+timing, by up to 234 ps at fast and 582 ps at slow: they used the flow's
+nominal parasitics, one input slew, no derates, and only the latest path
+to each output. They are now written from the final SPEF, scaled per
+corner, with input checks over data and clock slew, clock-to-output over
+clock slew and load, and an early arc where an output has a faster path.
+The largest differences that remain are given in the following table, on
+run E's layout.
+
+======= ============ ============ ============= =============
+Corner  Input hold   Input setup  Output hold   Output setup
+======= ============ ============ ============= =============
+fast    10.0 ps      9.7 ps       13.3 ps       13.9 ps
+slow    23.2 ps      22.0 ps      36.1 ps       36.4 ps
+======= ============ ============ ============= =============
+
+The rest comes from the lane's clock pin, whose 88 fF net lies before its
+first buffer and is one lumped capacitance in the views, and from long
+output nets lumped the same way. A buffer at the lane's clock pin would
+remove the first, and needs a lane layout change that was not made.
+
+6 Run K
+=======
+
+Run K was built at commit 3f341eb, against the lane's new views, through
+the repair stage of commit b09fc66 (the stage's script alone changed
+between them). The flow's figures are given in the following table.
+
+================== =========== ========= ======================================
+Stage              Setup (ns)  Hold (ns) Notes
+================== =========== ========= ======================================
+Clock tree         +0.33       +0.10     6 sink buffers, 9 SRAM clock buffers
+Global route       +0.146      +0.101    overflow 0, 314 buffers, 136 hold
+Detailed route     --          --        0 violations, 0 antennas
+Repair stage       +0.118      +0.032    extraction before the repair; the
+                                         repair was not kept (section 7)
+================== =========== ========= ======================================
+
+The stages took 41 s (synthesis), 6 min 24 s (global placement), 3 min
+27 s (clock tree), 8 min 17 s (global route), 29 min 52 s (detailed route),
+about 18 minutes (repair stage) and 3 min 17 s (final report), with a lane
+sign-off and other runs sharing the machine.
+
+7 The repair stage
+==================
+
+The stage ran three times on a routed top, and its result has never been
+kept. The figures of each run are given in the following table, from the
+stage's own extraction, scaled as sign-off scales it (slew and load are
+pins over the limit).
+
+====== ================================ ========================= =========================
+Run    Repair on                        Before                    After rerouting
+====== ================================ ========================= =========================
+E      extracted parasitics             -0.008 ns, 15 slew, 12    not measured: routed to 0
+       (first version)                  load                      violations after four
+                                                                  antenna rounds, and the
+                                                                  session then ended on a
+                                                                  Tcl error
+J      extracted parasitics             -0.232 ns, 1 slew         -1.919 ns, 12 slew, 3 load
+K      global routes, 20% margin        +0.118 ns, 0 slew, 0 load -1.218 ns, 8 slew, 5 load
+====== ================================ ========================= =========================
+
+On run J the repair read +0.279 ns once done, because the nets that it
+created had no extracted parasitics and were taken as ideal wires; on run K
+it repaired on the global routes, and the rerouted database was worse all
+the same. Every signal wire is laid again in the stage, and its global
+routes come from a session that does not apply the top's own global-route
+settings (``flow/rbs_top/fastroute.tcl``), which is the likely cause; that
+was not checked. Since run K the stage keeps its result only when no count
+is worse, so the final database of run K is its routed database as the
+routing stage left it.
+
+8 Sign-off of run K
+===================
+
+Run K was judged with a whole ``signoff run signoff/rbs_top.toml -D
+top_build=build/rbs_top_k --record`` at commit ca10b5d, and the lane with a
+whole ``signoff run signoff/rbs_lane.toml --record`` at the same commit.
+The results are given in the following table, against run H.
+
+=============================== ======================= =======================
+Check                           Run H                   Run K
+=============================== ======================= =======================
+Setup, worst mode and corner    +0.120 ns               +0.118 ns (func, slow)
+Hold, worst mode and corner     +0.077 ns               +0.055 ns (fast)
+Slew and load over the limit    2 load pins             0
+Fanout over the limit           2 pins                  1 pin (jtag_tck root)
+Clock slew, worst (typical)     139.6 ps                196.6 ps on 5 pins
+DRC (main decks)                0                       @K_DRC@
+LVS                             clean                   @K_LVS@
+Static IR drop, peak workload   --                      0.884% (10.6 mV)
+Power, peak workload            --                      244.3 mW
+=============================== ======================= =======================
+
+Lock, design, size, equiv, structure, bench (12 runs), crossings, coverage,
+constrained, exceptions, placement, antenna, grid, gatesim (24 of 24),
+parasitics, slack, macros, corners, routing, power, rtl, ir and goals
+passed. Clock slew, sdc, fanout and mutants stand open in the pending list
+with their causes. The run's lvs item stopped with an error (``inside/
+rbs_lane: nothing shows that this macro is clean``) because the lane's own
+run, which it reads, was still in its DRC decks at that moment; lvs was run
+again alone on the same database once the lane's run had passed
+(@K_LVS_AGAIN@). For the same reason the whole run counted each lane's power
+from its Liberty view alone, so power and IR drop in the table come from a
+run of those two checks alone on the same database after the lane's run,
+which counts each lane at the 39.95 mW of its own run.
+
+The project's own checks on run K gave: flat timing passes in every mode
+(setup +0.118 ns, hold +0.027 ns at the fast corner, on a lane's input
+register); scan shift passes through all 20 chains (up to 685 flops);
+BIST through the TAP passes on all 17 macros and reports a planted stuck
+bit as fail bit 8 alone; the four-state reset simulation and the macro
+reset check pass; current density at 1.25 times the peak-workload current
+passes, the top's worst element at 57.7% of the LEF limit (a Metal1 cell
+pin) and the lane's at 26.6%. The sum of the two levels' drops at 1.25
+times peak is (0.884% + 0.104%) x 1.25 = 1.24%, within 2%.
+
+9 Failed and unchecked
+======================
+
+Runs I and J were stopped or left unjudged: I was started before the RTL
+change and stopped, and J was built against the lane's old views and kept
+only for its repair stage. The repair stage kept nothing on any run. The
+extra DRC decks were not run on the top. The lane was not rebuilt; its
+database is the one built at cdd376d. The clock slew and fanout misses of
+run K would need another clock tree run, which was not made.

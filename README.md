@@ -11,68 +11,74 @@ beamformer. The top (`rbs_top`) also holds the slot map, a 32-bit AHB-Lite
 slave, memory BIST and a test access port: 17 SRAMs and about 86,000
 instances in all.
 
-![Routed lane](runs/rbs_lane_route.png)
+![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. The lane (pictured, routed) gives SIGNOFF
-PASS in a whole sign-off run. The top is routed to GDS with no detailed
-route or antenna violation, and its whole sign-off run passes every check
-but the few listed under Open below. Both benches pass with one output
-sample per beam per cycle.
+The design is **not signed off**. The lane gives SIGNOFF PASS in a whole
+sign-off run. The top is routed to GDS with no routing, DRC, LVS or
+antenna violation and meets setup and hold in every mode and corner, but
+its whole sign-off run leaves four rows open, listed under Open below. Both
+benches pass with one output sample per beam per cycle.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message and
-in the run record that follows it.
+in the run record that follows it. One such change followed (commit
+6a03c39, failing bench run `bist_reset`).
+
+The top's DRC runs the kit's main rule decks only, as a release run of a
+design over 10,000 cells does (`[decks] extra_rules = false` in
+`signoff/rbs_top.toml`). Two of the extra decks had not finished on the top
+after 130 minutes, so the extra rules are not checked on the top.
 
 ## Targets and results
 
-The targets are the specification's; figures come from the runs named, which
-are described in `runs/`. "Top run E" is the top built at commit 18e88b3 and
-judged with a whole `signoff run`.
+The targets are the specification's. "Top run K" is the top built at commit
+3f341eb (its repair stage at b09fc66, which left the routed database
+unchanged), and "lane sign-off" the lane's database as rebuilt at cdd376d;
+both were judged by whole `signoff run ... --record` runs at commit ca10b5d
+and by the project's own checks on the same build. Their records are in
+`runs/` (`rbs_top_closure.rst`, `rbs_lane_signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 8.51 ns | setup +0.235 ns, hold +0.020 ns, every mode and corner | lane sign-off, rebuilt |
-| Core clock, top | 8.51 ns | setup -0.008 ns on 1 endpoint (func, mbist), hold +0.031 ns | top run E sign-off |
-| Core clock, flat across the hierarchy | 8.51 ns | setup -0.008 ns, hold -0.058 ns (fast); lane boundaries +2.611 / +0.023 ns | flat timing on top run E |
+| Core clock, lane | 8.51 ns | setup +0.235 ns, hold +0.020 ns, every mode and corner | lane sign-off |
+| Core clock, top | 8.51 ns | setup +0.118 ns, hold +0.055 ns, every mode and corner | top run K sign-off |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.118 ns, hold +0.027 ns (fast), every mode | flat timing on top run K |
 | Lane latency, port to port | at most 13 cycles | 8 cycles | lane bench `workload` |
 | Latency spread over slots | 0 | 0 | lane bench `workload` |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top) | benches `workload` |
-| Lane utilization | 53% | 53.04% placed, 57.07% routed | lane sign-off, rebuilt |
-| Lane outline | about square, 2.5:1 top | die and core 1,070 x 854.28 um (core 1,069.92 wide) | lane sign-off, rebuilt |
-| Top outline | about 2.5:1 | die 4,480 x 1,805 um (2.48:1), core 4,419.36 x 1,742.58 um | top run E |
-| Channels between lanes | at most 30 um | 30 um, floorplan check passes | top run E |
-| Static IR drop per rail | 0.5% lane, 1.1% top at the workload's power | lane 0.078%, top 0.62% (VDD) and 0.53% (VSS) | lane sign-off, top run E sign-off |
-| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane passes, top worst 54.4% of the LEF limit (Metal1 pin) | current density check on both sign-off runs |
-| DRC, LVS, antennas | none | lane 0, clean, 0; top 98 DRC markers (TopVia1), LVS clean, antennas 0 | sign-off runs |
-| Global route overflow, top | 0 | 0 (25,500 in the previous floorplan) | top run E |
-| Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 97.5% / 94.7% | function checks |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 23 of 30 / 18 of 20 (open) | sign-off runs |
-| BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught | BIST simulation on top run E |
-| Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 | scan shift simulation on top run E |
+| Lane utilization | 53% | 53.04% placed, 57.07% routed | lane sign-off |
+| Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 | lane sign-off |
+| Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 | top run K |
+| Channels between lanes | at most 30 um | 30 um, floorplan check passes | top run K |
+| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.884% (worst rail); 1.24% summed at 1.25 times, against 2% | lane sign-off, top run K (power and ir alone, with the lanes at their own power) |
+| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 57.7% of the LEF limit (a Metal1 cell pin) | current density check on both sign-off runs |
+| DRC, LVS, antennas | none | lane 0, clean, 0; top @TOP_DRC@, @TOP_LVS@, 0 | sign-off runs |
+| Global route overflow, top | 0 | 0 | top run K |
+| Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% | function checks |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) | sign-off runs |
+| BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught | BIST simulation on top run K |
+| Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 | scan shift simulation on top run K |
+| Power at peak workload | (plan estimate 185 mW) | lane 39.95 mW, top 244.3 mW with the lanes | sign-off runs |
 
 ## Open
 
-These items stand in `signoff/pending` with their figures:
+These rows stand in `signoff/pending` with their figures and causes:
 
-- top setup: -0.008 ns on one endpoint, from the configuration gain
-  register to beam 0's gain product;
-- top slew and load: 15 slew and 11 load misses at the slow corner on long
-  nets (antenna diodes on lane output nets, configuration bus drivers) and
-  2 SRAM address pins at typical;
-- top clock slew: 159.7 ps against 150 ps on 2 clock pins;
-- top DRC: 98 markers (TV1.a, TV1.b) on TopVia1 where each bank's Metal5
-  straps end partly under a TopMetal1 strap, at the east end of every bank;
-  two of the nine rule decks had not finished after 130 minutes and were
-  stopped;
-- top mutants: 23 of 30 against a bar of 26 (three need a faulty memory
-  model);
-- flat timing: the setup miss above and a hold miss of -0.058 ns at the
-  fast corner on one top register.
+- top mutants: 25 of 30 against a bar of 26; three survivors need a faulty
+  memory, which the kit's SRAM models never are, and two are argued
+  unobservable at the ports (`runs/function.rst`);
+- top sdc: the bound from `hresetn` to the crossing reset synchronizers on
+  `core_clk` is its 10 ns input budget plus one core period (18.5 ns), over
+  the check's limit of one core period;
+- top clock slew: 196.6 ps against 150 ps at the typical corner on 5 pins of
+  the configuration's held clock in run K (139.6 ps and passing in run H);
+- top fanout: the root buffer of the `jtag_tck` tree drives 16 buffers
+  against Liberty's limit of 8.
 
-A repair on the routed database's extracted parasitics is the next step for
-the first three, and the SRAM grid's straps must stop short of the
-TopMetal1 straps at the bank edges for the DRC markers. A first attempt inside the routing stage made slews worse
-and was not kept (top routing record, section 7).
+The repair stage on the routed database (`flow/rbs_top/eco.tcl`) is in the
+flow, but it rerouted every net and made timing worse on runs J and K, so
+it keeps nothing (top closure record, section 7). Hand-off (release 1.0)
+has not been run.
 
 ## Tools
 
