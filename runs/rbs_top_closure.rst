@@ -234,8 +234,10 @@ Hold, worst mode and corner     +0.077 ns               +0.055 ns (fast)
 Slew and load over the limit    2 load pins             0
 Fanout over the limit           2 pins                  1 pin (jtag_tck root)
 Clock slew, worst (typical)     139.6 ps                196.6 ps on 5 pins
-DRC (main decks)                0                       @K_DRC@
-LVS                             clean                   @K_LVS@
+DRC (main decks)                0                       6,144 markers inside the
+                                                        lanes (lanes checked
+                                                        inside, see below)
+LVS                             clean                   clean (run alone)
 Static IR drop, peak workload   --                      0.884% (10.6 mV)
 Power, peak workload            --                      244.3 mW
 =============================== ======================= =======================
@@ -248,7 +250,13 @@ with their causes. The run's lvs item stopped with an error (``inside/
 rbs_lane: nothing shows that this macro is clean``) because the lane's own
 run, which it reads, was still in its DRC decks at that moment; lvs was run
 again alone on the same database once the lane's run had passed
-(@K_LVS_AGAIN@). For the same reason the whole run counted each lane's power
+(12 of 12 items passed). The drc item found 6,144 ``metal1_pin_Offgrid``
+markers, every one inside a lane instance, which it checked as part of the
+top since the lane's passing run was not yet found (run H's drc took the
+lanes as checked blocks and found none). The lane's own DRC, on the lane's
+GDS, passes, and why the same shapes are off the grid at the top was not
+found. DRC was started again alone and had not finished when this record
+was written. For the same reason the whole run counted each lane's power
 from its Liberty view alone, so power and IR drop in the table come from a
 run of those two checks alone on the same database after the lane's run,
 which counts each lane at the 39.95 mW of its own run.
