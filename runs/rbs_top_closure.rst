@@ -256,7 +256,10 @@ top since the lane's passing run was not yet found (run H's drc took the
 lanes as checked blocks and found none). The lane's own DRC, on the lane's
 GDS, passes, and why the same shapes are off the grid at the top was not
 found. DRC was started again alone and had not finished when this record
-was written. For the same reason the whole run counted each lane's power
+was written. The run's verdict is SIGNOFF FAIL (failed: drc, lvs, levels;
+open: mutants, clocks, electrical, sdc), and its figures stand in
+runs/signoff.csv, where the top's power of 84.5 mW leaves the lanes out.
+For the same reason the whole run counted each lane's power
 from its Liberty view alone, so power and IR drop in the table come from a
 run of those two checks alone on the same database after the lane's run,
 which counts each lane at the 39.95 mW of its own run.
