@@ -430,6 +430,17 @@ def main():
         activity = level["activity"]
         clock, period, cycles = level["clocks"][0]
         window_ns = period * cycles
+
+        # Activity is counted over the bench's power window, where it prints one
+        figures = level["figures"]
+        if "power_start_ns" in figures or "power_end_ns" in figures:
+            try:
+                window_ns = float(figures["power_end_ns"]) - float(figures["power_start_ns"])
+            except (KeyError, ValueError):
+                raise ReportError("%s: power window figures unreadable: %s" % (level["folder"], figures))
+            if window_ns <= 0:
+                raise ReportError("%s: empty power window" % level["folder"])
+            cycles = int(round(window_ns / period))
         valid = sorted(duty for pin, (_, duty) in activity.items() if re.match(r"^in\d*_valid$", pin))
         outputs = sorted(duty for pin, (_, duty) in activity.items() if re.match(r"^out\d*_valid$", pin))
         if not valid or not outputs:
