@@ -234,9 +234,7 @@ Hold, worst mode and corner     +0.077 ns               +0.055 ns (fast)
 Slew and load over the limit    2 load pins             0
 Fanout over the limit           2 pins                  1 pin (jtag_tck root)
 Clock slew, worst (typical)     139.6 ps                196.6 ps on 5 pins
-DRC (main decks)                0                       6,144 markers inside the
-                                                        lanes (lanes checked
-                                                        inside, see below)
+DRC (main decks)                0                       0 (run alone)
 LVS                             clean                   clean (run alone)
 Static IR drop, peak workload   --                      0.884% (10.6 mV)
 Power, peak workload            --                      244.3 mW
@@ -255,8 +253,8 @@ markers, every one inside a lane instance, which it checked as part of the
 top since the lane's passing run was not yet found (run H's drc took the
 lanes as checked blocks and found none). The lane's own DRC, on the lane's
 GDS, passes, and why the same shapes are off the grid at the top was not
-found. DRC was started again alone and had not finished when this record
-was written. The run's verdict is SIGNOFF FAIL (failed: drc, lvs, levels;
+found. DRC run again alone on the same database, with the lane's run in
+place, passed (3 of 3 items, 0 markers on the main decks). The run's verdict is SIGNOFF FAIL (failed: drc, lvs, levels;
 open: mutants, clocks, electrical, sdc), and its figures stand in
 runs/signoff.csv, where the top's power of 84.5 mW leaves the lanes out.
 For the same reason the whole run counted each lane's power

@@ -38,7 +38,7 @@ top_route_C     f136aea rbs_top   sign-off     -0.382   --      -0.030   0     n
 top_route_E     18e88b3 rbs_top   sign-off     -0.008   -0.008  +0.031   0     98 (TV1)     415,160
 top_route_H     2d52ec7 rbs_top   sign-off     +0.120   0.000   +0.077   0     0            417,024
 top_eco_J       b6ea612 rbs_top   repair stage -1.919   -15.523 +0.040   --    --           --
-top_route_K     3f341eb rbs_top   sign-off     +0.118   0.000   +0.055   0     see record   428,723
+top_route_K     3f341eb rbs_top   sign-off     +0.118   0.000   +0.055   0     0 (alone)    428,723
 lane_signoff_K  ca10b5d rbs_lane  sign-off     +0.235   0.000   +0.020   0     0            378,985
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 

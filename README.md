@@ -14,10 +14,9 @@ instances in all.
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
 The design is **not signed off**. The lane gives SIGNOFF PASS in a whole
-sign-off run. The top is routed to GDS with no routing, LVS or antenna
-violation and meets setup and hold in every mode and corner, but its whole
-sign-off run leaves four rows open and its DRC result unsettled, as listed
-under Open below. Both
+sign-off run. The top is routed to GDS with no routing, DRC, LVS or
+antenna violation and meets setup and hold in every mode and corner, but
+its whole sign-off run leaves four rows open, listed under Open below. Both
 benches pass with one output sample per beam per cycle.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
@@ -53,7 +52,7 @@ and by the project's own checks on the same build. Their records are in
 | Channels between lanes | at most 30 um | 30 um, floorplan check passes | top run K |
 | Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.884% (worst rail); 1.24% summed at 1.25 times, against 2% | lane sign-off, top run K (power and ir alone, with the lanes at their own power) |
 | Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 57.7% of the LEF limit (a Metal1 cell pin) | current density check on both sign-off runs |
-| DRC, LVS, antennas | none | lane 0, clean, 0; top run H 0 DRC markers on the main decks; run K LVS clean, antennas 0, DRC see Open | sign-off runs |
+| DRC, LVS, antennas | none | lane 0, clean, 0; top 0 DRC markers on the main decks, LVS clean, antennas 0 | sign-off runs (top DRC and LVS run again alone, see Open) |
 | Global route overflow, top | 0 | 0 | top run K |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% | function checks |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) | sign-off runs |
@@ -79,9 +78,9 @@ These rows stand in `signoff/pending` with their figures and causes:
 The whole run of run K also reported 6,144 `metal1_pin_Offgrid` markers,
 all inside the lane instances, and an lvs error, because the lane's own
 passing run, which lets both checks take the lanes as checked blocks, was
-still running when they reached the lanes. LVS run again alone passed.
-DRC run again alone had not finished when this was written; run H, with
-the same grid script, had 0 markers on the main decks.
+still running when they reached the lanes. Each check run again alone on the
+same database, with the lane's run in place, passed: DRC with 0 markers on
+the main decks and LVS clean.
 
 The repair stage on the routed database (`flow/rbs_top/eco.tcl`) is in the
 flow, but it rerouted every net and made timing worse on runs J and K, so
