@@ -59,18 +59,32 @@ ci: model-test reset-sim macro-reset function lane-ci top-early-synth
 # ----------------------------------------------------------------------------
 
 # Every step runs whatever fails before it, so that one run shows every miss.
+# Each level is judged twice, by a plain run and by a run to the release
+# bars, in which nothing may be open. The lane's runs go beside the top's
+# build and the top's beside the netlist simulations. The top's runs start
+# only once the lane's have ended, because its levels, drc and lvs checks
+# read the lane's verdict and layout. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv from the plain runs.
+SIGNOFF_RECORD ?=
+SIGNOFF_LOGS   := $(BUILD)/signoff_logs
+
 .PHONY: signoff
 signoff:
 	-$(MAKE) lane-final lane-views
-	-$(SIGNOFF) run signoff/rbs_lane.toml --out $(BUILD)/signoff/rbs_lane
-	-$(MAKE) top-final handoff
-	-$(SIGNOFF) run signoff/rbs_top.toml --out $(BUILD)/signoff/rbs_top
-	-$(MAKE) model-test reset-sim macro-reset
-	-$(MAKE) scan-sim SCAN_LANE_NETLIST=$(BUILD)/signoff/rbs_lane/layout/final.v \
-	  SCAN_TOP_NETLIST=$(BUILD)/signoff/rbs_top/layout/final.v
-	-$(MAKE) bist-sim BIST_TOP_NETLIST=$(BUILD)/signoff/rbs_top/layout/final.v \
-	  BIST_LANE_NETLIST=$(BUILD)/signoff/rbs_lane/layout/final.v
-	-$(MAKE) flat-timing current-density
+	-mkdir -p $(SIGNOFF_LOGS); \
+	  $(SIGNOFF) run signoff/rbs_lane.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbs_lane \
+	    > $(SIGNOFF_LOGS)/rbs_lane.log 2>&1 & plain=$$!; \
+	  $(SIGNOFF) run signoff/rbs_lane.toml --release --out $(BUILD)/signoff/release/rbs_lane \
+	    > $(SIGNOFF_LOGS)/rbs_lane_release.log 2>&1 & release=$$!; \
+	  $(MAKE) top-final handoff; wait $$plain $$release; \
+	  cat $(SIGNOFF_LOGS)/rbs_lane.log $(SIGNOFF_LOGS)/rbs_lane_release.log
+	-$(SIGNOFF) run signoff/rbs_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbs_top \
+	    > $(SIGNOFF_LOGS)/rbs_top.log 2>&1 & plain=$$!; \
+	  $(SIGNOFF) run signoff/rbs_top.toml --release --out $(BUILD)/signoff/release/rbs_top \
+	    > $(SIGNOFF_LOGS)/rbs_top_release.log 2>&1 & release=$$!; \
+	  $(MAKE) -k model-test reset-sim macro-reset scan-sim bist-sim; wait $$plain $$release; \
+	  cat $(SIGNOFF_LOGS)/rbs_top.log $(SIGNOFF_LOGS)/rbs_top_release.log
+	-$(MAKE) -k flat-timing current-density power-report
 
 clean:
 	rm -rf $(BUILD)/*

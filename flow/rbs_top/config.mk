@@ -158,6 +158,10 @@ export MACRO_CLOCK_WINDOW   = 0.0 0.6
 # that every clock pin stays within 150 ps at the typical corner.
 export CLOCK_SINK_SLEW      = 0.15
 
+# A register this far (um, Manhattan) from its clock driver gets a buffer by
+# its group too, since the estimate undercounts such long leaves.
+export CLOCK_SINK_REACH     = 300
+
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once
 # the constraints have been read again. The hold margin covers the step from
 # the flow's estimate to sign-off's fast corner with minimum RC.

@@ -198,21 +198,48 @@ dict for {macro_name pins} $by_macro {
 # the sign-off limit of 150 ps at the typical corner. Sinks over
 # CLOCK_SINK_SLEW at the slow corner get a buffer of their own, one per
 # group of sinks that lie within 100 um of each other.
+#
+# The estimate alone missed one such leaf in run K: the configuration's held
+# clock got an H-tree whose last buffers stand at the tree's branch points,
+# up to 764 um from their registers. The estimate gave that leaf under
+# 150 ps at the slow corner; routed and extracted it was 196.6 ps at the
+# typical one, with 0.227 pF of wire where its Steiner estimate counted
+# about 0.13. So a register whose clock driver lies more than
+# CLOCK_SINK_REACH um away (Manhattan) gets a buffer by its group as well,
+# whatever the estimate says.
 estimate_parasitics -placement
 set slew_limit $::env(CLOCK_SINK_SLEW)
+set reach      $::env(CLOCK_SINK_REACH)
 set slow_sinks [dict create]
-set sink_pins [concat [all_registers -clock_pins] \
+set register_pins [all_registers -clock_pins]
+set sink_pins [concat $register_pins \
   [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]]
+set register_names [dict create]
+foreach pin $register_pins {
+  dict set register_names [get_full_name $pin] 1
+}
+set far_count 0
 foreach pin $sink_pins {
-  if {[get_property $pin slew_max] <= $slew_limit} {
-    continue
-  }
   set net [get_nets -of_objects $pin]
   if {$net eq ""} {
     continue
   }
-  dict lappend slow_sinks [get_full_name $net] $pin
+  set slow [expr {[get_property $pin slew_max] > $slew_limit}]
+  set far 0
+  if {!$slow && [dict exists $register_names [get_full_name $pin]]} {
+    set source [net_driver [sta::sta_to_db_net $net]]
+    if {$source ne ""} {
+      lassign [lrange [$source getAvgXY] 1 2] dx dy
+      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+      set far [expr {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] > $reach}]
+      incr far_count $far
+    }
+  }
+  if {$slow || $far} {
+    dict lappend slow_sinks [get_full_name $net] $pin
+  }
 }
+utl::info FLW 955 "$far_count register clock pins lie over $reach um from their clock driver."
 
 set added 0
 dict for {net_name pins} $slow_sinks {
@@ -244,7 +271,55 @@ dict for {net_name pins} $slow_sinks {
     incr added
   }
 }
-utl::info FLW 954 "[dict size $slow_sinks] clock nets had sinks over $slew_limit ns; $added sink buffers added."
+utl::info FLW 954 "[dict size $slow_sinks] clock nets had slow or far sinks; $added sink buffers added."
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too. In run K the tree
+# builder gave jtag_tck's root 16 loads, the fourth-level buffers of its
+# H-tree. A clock net with more than 8 loads gets a buffer level of its own:
+# its loads are split along the longer side of their box into equal groups
+# of at most 8, each with a buffer at its centre, so that every branch gets
+# the same extra stage.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= 8} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set groups [expr {($count + 7) / 8}]
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [expr {$g * $count / $groups}]
+    set last  [expr {($g + 1) * $count / $groups - 1}]
+    set members [lrange $loads $first $last]
+    set x [mean [lmap load $members {lindex $load 0}]]
+    set y [mean [lmap load $members {lindex $load 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $members {lindex $load 2}] \
+      -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
+  }
+  utl::info FLW 956 [format "%s had %d loads; split into %d groups." [$net getName] $count $groups]
+  incr split
+}
+utl::info FLW 957 "$split clock nets had more than 8 loads."
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

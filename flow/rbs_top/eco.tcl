@@ -8,13 +8,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The extraction is nominal, and capacitance is scaled to sign-off's 1.12
-# at the slow corner and 0.88 at the fast one.
+# at the slow corner and 0.88 at the fast one. Each adjust_rc scales the
+# extracted values, not the last adjusted ones.
 proc extract_routed {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(RESULTS_DIR)/6_0_eco_fast.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
