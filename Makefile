@@ -61,9 +61,11 @@ ci: model-test reset-sim macro-reset function lane-ci top-early-synth
 # Every step runs whatever fails before it, so that one run shows every miss.
 # Each level is judged twice, by a plain run and by a run to the release
 # bars, in which nothing may be open. The lane's runs go beside the top's
-# build and the top's beside the netlist simulations. The top's runs start
-# only once the lane's have ended, because its levels, drc and lvs checks
-# read the lane's verdict and layout. SIGNOFF_RECORD=--record renews
+# build and the top's beside the RTL simulations. The top's runs start only
+# once the lane's have ended, because its levels, drc and lvs checks read
+# the lane's verdict and layout. The netlist simulations come after the
+# top's runs, since beside them the release build's scan shift and BIST
+# simulations ran past their 300 s limit. SIGNOFF_RECORD=--record renews
 # runs/signoff.csv from the plain runs.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
@@ -82,9 +84,9 @@ signoff:
 	    > $(SIGNOFF_LOGS)/rbs_top.log 2>&1 & plain=$$!; \
 	  $(SIGNOFF) run signoff/rbs_top.toml --release --out $(BUILD)/signoff/release/rbs_top \
 	    > $(SIGNOFF_LOGS)/rbs_top_release.log 2>&1 & release=$$!; \
-	  $(MAKE) -k model-test reset-sim macro-reset scan-sim bist-sim; wait $$plain $$release; \
+	  $(MAKE) -k model-test reset-sim macro-reset; wait $$plain $$release; \
 	  cat $(SIGNOFF_LOGS)/rbs_top.log $(SIGNOFF_LOGS)/rbs_top_release.log
-	-$(MAKE) -k flat-timing current-density power-report
+	-$(MAKE) -k scan-sim bist-sim flat-timing current-density power-report
 
 clean:
 	rm -rf $(BUILD)/*

@@ -111,12 +111,15 @@ sign-off on its synthesized netlist. `.ci/run` installs what is missing and
 calls it.
 
 `make signoff` builds both levels from a clean checkout to GDS and the
-hand-off views, runs `signoff` on each level and then the project's own
-checks: `make reset-sim macro-reset bist-sim scan-sim flat-timing
-current-density`. It takes several hours, most of them in the detailed
-routing of both levels and in the top's DRC. `make handoff` collects GDS, LEF,
-Liberty for three corners, netlist, SPEF, SDC and pin order of both levels
-in `build/handoff`.
+hand-off views, runs `signoff` on each level twice, once plainly and once
+with `--release`, and then the project's own checks: `make model-test
+reset-sim macro-reset scan-sim bist-sim flat-timing current-density
+power-report`. The lane's sign-off runs beside the top's build, and the
+top's runs start once the lane's have ended, because they read the lane's
+verdict. It takes about four hours on 15 cores, most of them in detailed
+routing and in the DRC decks. `make handoff` collects the database, GDS,
+LEF, Liberty and SPEF for three corners, netlist, a flat SDC per mode and
+the pin order of both levels in `build/handoff`.
 
 ## Repository
 
