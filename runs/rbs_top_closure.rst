@@ -10,8 +10,9 @@ Run E (commit 18e88b3, top routing record) left six rows of the pending
 list: setup, slew and load, clock slew, DRC, mutants and flat-timing hold.
 This record gives the cause found for each, the fix, and the runs that
 judged it. Run H was built at commit 2d52ec7 and judged at the commits
-that followed it, run K is the closing build, and the repair stage was
-first tried on run E's routed database. Every run used 8 threads from
+that followed it, run K was the last build before the release, the release
+build of commit 823f7d2 is the closing one (sections 10 and 11), and the
+repair stage was first tried on run E's routed database. Every run used 8 threads from
 synthesis to GDS.
 
 1 Estimate against extraction
@@ -281,3 +282,112 @@ only for its repair stage. The repair stage kept nothing on any run. The
 extra DRC decks were not run on the top. The lane was not rebuilt; its
 database is the one built at cdd376d. The clock slew and fanout misses of
 run K would need another clock tree run, which was not made.
+
+10 Release build
+================
+
+The release build (commit 823f7d2) was made by ``make signoff
+SIGNOFF_RECORD=--record`` in a fresh clone, both levels from synthesis. It
+carries two clock tree changes from run K's open rows, and a corrected
+scale in the repair stage.
+
+Run K's held configuration clock had leaf buffers at the branch points of
+its H-tree, up to 764 um from their registers. The estimate gave that leaf
+under 150 ps at the slow corner, and extracted it had 0.227 pF of wire and
+196.6 ps at the typical corner. The tree step now gives a buffer to every
+register group whose clock driver lies more than 300 um away
+(``CLOCK_SINK_REACH``), whatever the estimate says. The root of run K's
+``jtag_tck`` tree drove its 16 fourth-level buffers directly, so a clock net
+with more than 8 loads is now split into equal groups under one buffer
+each. On run K's placed database the step added 13 sink buffers for 25 far
+pins and split the one net, and the worst setup and hold after the step
+stayed at +0.33 and +0.10 ns. In the release build placement came out
+differently, no clock net had more than 8 loads, and 34 far pins got 19
+sink buffers.
+
+The repair stage wrote its fast SPEF at 0.70 of the nominal capacitance in
+place of 0.88, because ``adjust_rc`` scales the extracted values and not the
+last adjusted ones, so its hold figures before this build were read on too
+little capacitance.
+
+The flow's figures of the release build are given in the following table.
+
+================== =========== ========= ======================================
+Stage              Setup (ns)  Hold (ns) Notes
+================== =========== ========= ======================================
+Clock tree         +0.07       +0.10     19 sink buffers, 9 SRAM clock buffers
+Global route       >= +0.05    +0.100    overflow 0, 76 hold buffers, no
+                                         setup miss at a 0.05 ns margin
+Detailed route     --          --        0 violations, 0 antennas after two
+                                         rounds (38 diodes)
+Repair stage       +0.490      +0.030    extraction before the repair, 2 SRAM
+                                         pins over their slew limit; the
+                                         repair was not kept
+================== =========== ========= ======================================
+
+The repair stage found two SRAM input pins over their slew limit at the
+slow corner: ``u_map.u_memory.u_macro/A_WEN`` (0.713 ns against 0.595 ns)
+and ``g_lane[2].u_banks.g_bank[1].u_memory.u_macro/A_DIN[9]`` (0.699 ns).
+The first is driven by a ``sg13g2_buf_4`` 600 um away, with 0.271 pF of
+routed wire. The stage's repair and full reroute ended at -0.500 ns setup
+with no slew miss, so it was not kept, as on runs J and K.
+
+A targeted repair was then tried on a copy of the routed database: a
+``sg13g2_buf_8`` beside each of the two SRAM pins, and only the touched
+nets laid again. Detailed routing stopped each time on wires that the
+router refuses when it reads them back (``[ERROR DRT-1010] Unsupported
+non-orthogonal wire``), on 72 nets of untouched access jogs at the first
+attempt. With those nets' wires removed it stopped again on 65 other nets,
+and then on more, so the attempt was given up after three rounds and the
+stage was left as committed.
+
+11 Sign-off of the release build
+================================
+
+The release build was judged by a plain ``signoff run signoff/rbs_top.toml
+--record`` and by a ``--release`` run at commit 823f7d2, after the lane's
+runs had ended (release record). The results are given in the following
+table, against run K.
+
+=============================== ======================= =======================
+Check                           Run K                   Release build
+=============================== ======================= =======================
+Setup, worst mode and corner    +0.118 ns               +0.490 ns (func, slow)
+Hold, worst mode and corner     +0.055 ns               +0.030 ns (fast)
+Slew and load over the limit    0                       2 SRAM pins (slew)
+Fanout over the limit           1 pin (jtag_tck root)   1 pin (``wire13168``,
+                                                        27 gates)
+Clock slew, worst (typical)     196.6 ps on 5 pins      57.4 ps, none over
+DRC (main decks)                0 (run alone)           0
+LVS                             clean (run alone)       clean
+Static IR drop, peak workload   0.884%                  0.908% (10.9 mV)
+Power, peak workload            244.3 mW                244.0 mW
+=============================== ======================= =======================
+
+The clock slew miss is gone, and no clock net is over its fanout limit. The
+plain run's clocks check still failed, on the stale pending row of run K
+alone. DRC, LVS and levels passed in the whole run this time, because the
+lane's run had ended. The 2 SRAM slew pins and the fanout of ``wire13168``
+are new: ``wire13168`` is a long-wire buffer of the global-route repair,
+which took all 27 gate loads of ``g_lane[3].u_banks.lane_valid`` and their
+27 antenna diodes. Both stand in the pending list with their causes.
+
+The project's own checks on the release build gave: flat timing passes in
+every mode (setup +0.490 ns, hold +0.025 ns at the fast corner); scan
+shift passes through all 20 chains (up to 685 flops); BIST through the TAP
+passes on all 17 macros and reports a planted stuck bit as fail bit 8
+alone; the reset simulation and the macro reset check pass; current
+density at 1.25 times the peak-workload current passes, the top's worst
+element at 61.9% of the LEF limit (a Metal1 element 0.26 um wide on VSS) and the lane's
+at 26.6%.
+
+12 Failed and unchecked in the release build
+============================================
+
+The repair stage kept nothing, and its targeted form was given up after
+three rounds of refused wires. Two SRAM slew pins and one fanout pin
+stand open. The extra DRC decks were not run on the top. The clock tree
+step's split of a clock net over 8 loads was exercised on run K's placed
+database only, since no clock net of the release build had more than 8
+loads. In the make run the top's scan shift and BIST simulations ran past
+their time limit beside the sign-off runs, and passed when run again.

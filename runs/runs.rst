@@ -40,12 +40,18 @@ top_route_H     2d52ec7 rbs_top   sign-off     +0.120   0.000   +0.077   0     0
 top_eco_J       b6ea612 rbs_top   repair stage -1.919   -15.523 +0.040   --    --           --
 top_route_K     3f341eb rbs_top   sign-off     +0.118   0.000   +0.055   0     0 (alone)    428,723
 lane_signoff_K  ca10b5d rbs_lane  sign-off     +0.235   0.000   +0.020   0     0            378,985
+lane_release    823f7d2 rbs_lane  sign-off     +0.235   0.000   +0.020   0     0            378,985
+top_release     823f7d2 rbs_top   sign-off     +0.490   0.000   +0.030   0     0            425,740
+top_eco_rel     823f7d2 rbs_top   repair stage -0.500   --      +0.006   --    --           --
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
 ``rbs_lane_route.rst``, ``rbs_lane_signoff.rst``, ``rbs_top_early.rst``,
-``rbs_top_place.rst``, ``rbs_top_route.rst``, ``rbs_top_closure.rst`` and
-``function.rst`` (benches, coverage and mutants). Run A's setup figure is mode ``func`` after the
+``rbs_top_place.rst``, ``rbs_top_route.rst``, ``rbs_top_closure.rst``,
+``release.rst`` and ``function.rst`` (benches, coverage and mutants). Run A's setup figure is mode ``func`` after the
 clock tree with placement parasitics, since it was not routed.
 The lane's routed rows give sign-off's own figures, with hold at the worst
 corner.
+The ``top_eco_rel`` row is the repair stage's full reroute within the
+release build, which was not kept; its targeted form, tried on a copy of the
+same routed database, stopped in detailed routing and gave no figure.

@@ -13,11 +13,12 @@ instances in all.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. The lane gives SIGNOFF PASS in a whole
-sign-off run. The top is routed to GDS with no routing, DRC, LVS or
+The design is **not signed off**. Release 1.0 (commit 823f7d2) was built
+from a clean checkout by `make signoff`. The lane gives SIGNOFF PASS in its
+plain and its release run. The top is routed to GDS with no DRC, LVS or
 antenna violation and meets setup and hold in every mode and corner, but
-its whole sign-off run leaves four rows open, listed under Open below. Both
-benches pass with one output sample per beam per cycle.
+both of its runs give SIGNOFF FAIL on the rows listed under Release 1.0
+below. Both benches pass with one output sample per beam per cycle.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message and
@@ -31,61 +32,66 @@ after 130 minutes, so the extra rules are not checked on the top.
 
 ## Targets and results
 
-The targets are the specification's. "Top run K" is the top built at commit
-3f341eb (its repair stage at b09fc66, which left the routed database
-unchanged), and "lane sign-off" the lane's database as rebuilt at cdd376d;
-both were judged by whole `signoff run ... --record` runs at commit ca10b5d
-and by the project's own checks on the same build. Their records are in
-`runs/` (`rbs_top_closure.rst`, `rbs_lane_signoff.rst`).
+The targets are the specification's. Every figure below is from the
+release build of commit 823f7d2 and its sign-off runs (`runs/release.rst`,
+`runs/rbs_top_closure.rst` sections 10 and 11), and from the project's own
+checks on the same build.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, lane | 8.51 ns | setup +0.235 ns, hold +0.020 ns, every mode and corner | lane sign-off |
-| Core clock, top | 8.51 ns | setup +0.118 ns, hold +0.055 ns, every mode and corner | top run K sign-off |
-| Core clock, flat across the hierarchy | 8.51 ns | setup +0.118 ns, hold +0.027 ns (fast), every mode | flat timing on top run K |
-| Lane latency, port to port | at most 13 cycles | 8 cycles | lane bench `workload` |
-| Latency spread over slots | 0 | 0 | lane bench `workload` |
-| Output samples per beam per cycle | 1.0 | 1.0 (lane and top) | benches `workload` |
-| Lane utilization | 53% | 53.04% placed, 57.07% routed | lane sign-off |
-| Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 | lane sign-off |
-| Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 | top run K |
-| Channels between lanes | at most 30 um | 30 um, floorplan check passes | top run K |
-| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.884% (worst rail); 1.24% summed at 1.25 times, against 2% | lane sign-off, top run K (power and ir alone, with the lanes at their own power) |
-| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 57.7% of the LEF limit (a Metal1 cell pin) | current density check on both sign-off runs |
-| DRC, LVS, antennas | none | lane 0, clean, 0; top 0 DRC markers on the main decks, LVS clean, antennas 0 | sign-off runs (top DRC and LVS run again alone, see Open) |
-| Global route overflow, top | 0 | 0 | top run K |
-| Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% | function checks |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) | sign-off runs |
-| BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught | BIST simulation on top run K |
-| Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 | scan shift simulation on top run K |
-| Power at peak workload | (plan estimate 185 mW) | lane 39.95 mW, top 244.3 mW with the lanes | sign-off runs |
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, lane | 8.51 ns | setup +0.235 ns, hold +0.020 ns, every mode and corner |
+| Core clock, top | 8.51 ns | setup +0.490 ns, hold +0.030 ns, every mode and corner |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.490 ns, hold +0.025 ns (fast), every mode |
+| Lane latency, port to port | at most 13 cycles | 8 cycles (lane bench `workload`) |
+| Latency spread over slots | 0 | 0 |
+| Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
+| Lane utilization | 53% | 53.04% placed, 57.07% routed |
+| Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 |
+| Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 |
+| Channels between lanes | at most 30 um | 30 um, floorplan check passes |
+| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.908% (worst rail); 1.27% summed at 1.25 times, against 2% |
+| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 61.9% of the LEF limit (a Metal1 element 0.26 um wide on VSS) |
+| DRC, LVS, antennas | none | lane 0, clean, 0; top 0 markers on the main decks, clean, 0 |
+| Clock-pin slew at typical | at most 150 ps | lane 50.6 ps, top 57.4 ps |
+| Global route overflow, top | 0 | 0 |
+| Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) |
+| BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught |
+| Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 |
+| Power at peak workload | (plan estimate 185 mW) | lane 39.95 mW, top 244.0 mW with the lanes |
 
-## Open
+## Release 1.0
 
-These rows stand in `signoff/pending` with their figures and causes:
+Release 1.0 is commit 823f7d2, built and judged by `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone (`runs/release.rst`).
 
-- top mutants: 25 of 30 against a bar of 26; three survivors need a faulty
-  memory, which the kit's SRAM models never are, and two are argued
-  unobservable at the ports (`runs/function.rst`);
+| Level | Plain run | `--release` run |
+|---|---|---|
+| `rbs_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `rbs_top` | SIGNOFF FAIL (failed clocks, electrical; open mutants, sdc) | SIGNOFF FAIL (mutants, clocks, electrical, sdc) |
+
+The top is therefore not signed off. The clocks check failed only on a
+stale pending row of run K, under which nothing failed (worst clock pin
+57.4 ps against 150 ps); that row is gone. These rows stand in
+`signoff/pending`, each with its best figure and cause:
+
+- top electrical, slew: `u_map.u_memory.u_macro/A_WEN` at 0.713 ns and
+  `g_lane[2].u_banks.g_bank[1].u_memory.u_macro/A_DIN[9]` at 0.699 ns
+  against 0.595 ns at the slow corner, each at the end of about 600 um of
+  wire from a small driver; the repair stage on the routed database could
+  not mend them (closure record, section 10);
+- top electrical, fanout: the long-wire buffer `wire13168` of the
+  global-route repair drives 27 gates against Liberty's limit of 8;
 - top sdc: the bound from `hresetn` to the crossing reset synchronizers on
   `core_clk` is its 10 ns input budget plus one core period (18.5 ns), over
   the check's limit of one core period;
-- top clock slew: 196.6 ps against 150 ps at the typical corner on 5 pins of
-  the configuration's held clock in run K (139.6 ps and passing in run H);
-- top fanout: the root buffer of the `jtag_tck` tree drives 16 buffers
-  against Liberty's limit of 8.
-
-The whole run of run K also reported 6,144 `metal1_pin_Offgrid` markers,
-all inside the lane instances, and an lvs error, because the lane's own
-passing run, which lets both checks take the lanes as checked blocks, was
-still running when they reached the lanes. Each check run again alone on the
-same database, with the lane's run in place, passed: DRC with 0 markers on
-the main decks and LVS clean.
+- top mutants: 25 of 30 against a bar of 26; three survivors need a faulty
+  memory, which the kit's SRAM models never are, and two are argued
+  unobservable at the ports (`runs/function.rst`).
 
 The repair stage on the routed database (`flow/rbs_top/eco.tcl`) is in the
-flow, but it rerouted every net and made timing worse on runs J and K, so
-it keeps nothing (top closure record, section 7). Hand-off (release 1.0)
-has not been run.
+flow, but its full reroute made timing worse on runs J, K and the release
+build, so it keeps nothing.
 
 ## Tools
 
