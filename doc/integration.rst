@@ -20,8 +20,11 @@ all R0), 17 SRAMs and one supply pair (VDD, VSS) at 1.20 V typical. Ports
 and registers are specified in the Rebanding switch interface, and the
 supply is described in the Rebanding switch power integrity datasheet.
 
-The block as built is given in the following table. The figures are from
-top run E and the lane sign-off that it was built against.
+Every figure in these notes is from the release run, commit 823f7d2, which
+built both levels and ran their sign-off. The block as built is given in
+the following table, from the top's routed database and the sign-off of
+both levels in the release run. The cell counts take standard cells and
+antenna diodes, and leave out fill, SRAMs and lanes.
 
 ========================== ==============================================
 Item                       As built
@@ -31,31 +34,36 @@ Outline (die)              4,480 x 1,805 um, origin at the south-west
 Core                       4,419.36 x 1,742.58 um
 Lanes                      1,070 x 854.28 um at x = 40, 1,140, 2,240 and
                            3,340 um, y = 70.08 um
-Cells                      28,542 in the top and 23,474 in each lane,
-                           without fill
-Power at the workload      143.1 mW (typical, mode ``func``), 119.2 mA
+Cells                      29,619 in the top and 23,474 in each lane
+Power at the peak workload 244.0 mW (typical, mode ``func``), 203.3 mA
                            per rail
 ========================== ==============================================
 
-Note that the workload power is that of a mostly idle window. The peak
-workload is estimated at about 196 mW (Rebanding switch power integrity,
-sections 2.2 and 3.3).
+The power is that of the top's sign-off power check over the peak-workload
+window of the top's bench (239,791 to 252,683 ns), in which every beam
+carries a sample in every cycle. Each lane counts with the 39.95 mW of the
+lane's own sign-off run, which had ended before the top's run started, so
+the block's power is four lanes of 39.95 mW and 84.19 mW of the top's own
+cells and SRAMs. Glitch power is left out, because the activity comes from
+a simulation without cell delays.
 
 1.2 Hand-off views
 ------------------
 
 The hand-off views are listed in the following table. ``make handoff``
-(``flow/handoff.mk``) builds them from the routed databases of both levels
-into ``build/handoff``, one folder a level, with a checksum list
-(``SHA256SUMS``). Each Liberty view is written in a session of its own, with
-the clock ports undriven, because the timing model would otherwise count
-the port's driver into every arc.
+builds them from the routed database of each level into ``build/handoff``,
+one folder a level, and ends with a checksum list of every file
+(``SHA256SUMS``). Each file is named after its level (``rbs_top.lef``,
+``rbs_top_slow.lib``, ``rbs_top_func.sdc`` and so on). Each Liberty view is
+written in a session of its own, with the clock ports undriven, because the
+timing model would otherwise count the port's driver into every arc.
 
 =========== ========================================== ============================
 View        Content                                    Corners or modes
 =========== ========================================== ============================
-GDS         Routed block, with cell and SRAM layouts   n/a
-            merged from the PDK
+Database    Routed OpenROAD database (ODB)             n/a
+GDS         Routed block, with the lane's layout and   n/a
+            the PDK's cell and SRAM layouts merged
 LEF         Abstract with pins, supply landings and    n/a
             routing obstructions
 Liberty     Timing model of the block's ports          slow (1.08 V, 125 C),
@@ -63,25 +71,47 @@ Liberty     Timing model of the block's ports          slow (1.08 V, 125 C),
                                                        fast (1.32 V, -40 C)
 Netlist     Verilog, with ``rbs_lane`` kept as a       n/a
             module
-SPEF        Parasitics of the top and of the lane      n/a
-SDC         Clocks, port budgets and crossing paths    ``func``, ``shift``,
-                                                       ``mbist``
+SPEF        Parasitics of the level's own routing,     slow, typical, fast
+            from one extraction of its database with
+            capacitances scaled by 1.12, 1.0 and 0.88
+SDC, flat   Constraints as read, written by            ``func``, ``shift``,
+            ``write_sdc``, with every port budget      ``mbist``
+            against a named register clock pin
+SDC         The committed constraints, which pick      all three, by
+            that pin from the layout                   ``SIGNOFF_MODE``
 Pin order   Edge, order, layer and centre of every     n/a
             pin, supply straps and taps last
 =========== ========================================== ============================
 
-The SRAMs' own LEF and Liberty views come from the IHP SG13G2 kit and are not
-part of the hand-off.
+The top's SPEF holds the top's nets alone, with each lane as a block, so a
+flat analysis reads both levels' SPEF. Each flat SDC is written with the
+level's slow and fast SPEF loaded, because the committed SDC takes the
+reference pin of the port budgets from the routed clock arrivals (section
+4.1). The committed SDC sources the sign-off tool's SDC procedures
+(``/opt/signoff/sdc.tcl``) to pick that pin, so a chip-level tool without
+them must read the flat SDC. The SRAMs' own LEF and Liberty views come from
+the IHP SG13G2 kit and are not part of the hand-off.
 
-The lane's views were checked by the top's sign-off of run E. Its macros
-check found the lane's LEF to be the one that the top was laid out with,
-and the lane's Liberty and RTL to have the LEF's pins and directions. LVS
-passed with the lane's GDS merged, and the top was timed against the lane's
-Liberty. Flat timing of run E with the lane's netlist and parasitics met on
-every path across a lane boundary. The top's own views of run E have not
-been read by a chip-level tool. Their LEF was compared with run E's
-database, and its 338 pin shapes and its 4,480 x 1,805 um size agree. Each
-of the three Liberty views names all 328 signal ports.
+The lane's views were checked by the top's sign-off of the release run. Its
+macros check found the lane's LEF to be the one that the top was laid out
+with, and the lane's Liberty and RTL to have the LEF's pins and directions.
+The lane's layout in the top's GDS matched the lane's own GDS. LVS and DRC
+passed with each lane as a black box checked at its edge, because the
+lane's own run had passed, and the top was timed against the lane's
+Liberty. Flat timing of the release run, with the lane's netlist and
+parasitics from its sign-off, met in every mode at the slow and fast
+corners, with a worst setup slack of +0.490 ns and a worst hold slack of
++0.025 ns. The top's own views have not been read by a chip-level tool.
+Their LEF was compared with the top's routed database, and its 338 pin
+shapes and its 4,480 x 1,805 um size agree. Each of the three Liberty views
+names all 328 signal ports.
+
+The block is not signed off. The lane passed its sign-off in the release
+run, also to the release bars, but the top's ended in SIGNOFF FAIL. Two
+SRAM input pins exceed their slew limit and one signal net drives 27 gates
+against a fanout limit of 8, and the bound on ``hresetn`` of section 4.3
+and the mutant score stand open. The clocks check failed only on a pending
+row for a clock slew miss that no longer occurs.
 
 2 Pins
 ======
@@ -112,8 +142,8 @@ to east on each edge, and each group keeps the order of its ports there.
 The south groups follow the neighbours' order, because the channelizer and
 beamformer sit side by side below the block. An input group lies under its
 own lane's beam pins, and an output group near the foot of the channel east
-of its lane, through which the beam runs south. The placed groups of run E
-are given in the following table (x of the first and last pin centre).
+of its lane, through which the beam runs south. The placed groups are given
+in the following table (x of the first and last pin centre).
 
 ======== ======== ========== ===== ======================= ===========
 Position Edge     Group      Pins  Span (um)               Width (um)
@@ -121,7 +151,7 @@ Position Edge     Group      Pins  Span (um)               Width (um)
 1        south    ``in0``    23    909.60 to 930.72        21.12
 2        south    ``out0``   22    1,124.64 to 1,144.80    20.16
 3        south    ``in1``    23    2,009.76 to 2,030.88    21.12
-4        south    ``out1``   22    2,203.68 to 2,223.84    20.16
+4        south    ``out1``   22    2,224.80 to 2,244.96    20.16
 5        south    ``in2``    23    3,108.96 to 3,130.08    21.12
 6        south    ``out2``   22    3,303.84 to 3,324.00    20.16
 7        south    ``in3``    23    4,209.12 to 4,230.24    21.12
@@ -142,17 +172,17 @@ file. The hand-off pin order file gives every pin's centre.
 2.3 Routing layers and keep-outs
 --------------------------------
 
-The layers are used as given in the following table (wire length of run E
-and the lane sign-off).
+The layers are used as given in the following table, with the signal wire
+of the top's routed database and of the lane's sign-off.
 
 =========== ============================================== ==================
 Layer       Use in the block                               Signal wire (mm)
 =========== ============================================== ==================
 Metal1      Cell pins and rails                            0
-Metal2      Signals                                        532 top, 250 lane
-Metal3      Signals                                        1,012 top, 389 lane
-Metal4      Signals, pins, lane straps, SRAM supply pins   418 top, 158 lane
-Metal5      Signals, SRAM and lane straps                  841 top, 76 lane
+Metal2      Signals                                        546 top, 250 lane
+Metal3      Signals                                        1,026 top, 389 lane
+Metal4      Signals, pins, lane straps, SRAM supply pins   438 top, 158 lane
+Metal5      Signals, SRAM and lane straps                  838 top, 76 lane
 TopMetal1   Supply straps (top and lane), ring, north taps 0
 TopMetal2   Supply straps (top), ring, east and west taps  0
 =========== ============================================== ==================
@@ -163,8 +193,8 @@ to the pin's inner end, so the chip routes no signal, clock or supply over
 the block. Signals reach the pins on Metal4 from outside the outline. The
 chip's supply ring meets the block only at the ten tap stubs of section 3.
 The block's own ring on TopMetal1 and TopMetal2 lies in the margin between
-core and die edge, from about 2.2 um inside the edge, so chip metal that
-runs along the edge on those layers must keep the kit's spacing to it.
+core and die edge, from 2.24 um inside the edge, so chip metal that runs
+along the edge on those layers must keep the kit's spacing to it.
 
 3 Supply
 ========
@@ -178,16 +208,15 @@ strap of their rail past the block's own ring to the die edge (VDD from
 y = 1,798.82 um, VSS from y = 1,784.82 um). The west and east taps are
 TopMetal2 stubs 10 um wide that do the same for a TopMetal2 strap,
 reaching 4.24 um (VDD) and 18.24 um (VSS) in from the edge. The taps are
-given in the following table, with the current of top run E at 1.25 times
-its workload power and the share of 70% of the LEF limit that the landing's
-width carries.
+given in the following table, with their current at 1.25 times the
+peak-workload power and the share of 70% of the LEF limit that the
+landing's width carries.
 
 .. include:: power/taps.rst
 
-The chip's connection to each tap must carry at least 60 mA at 70% of the
-technology LEF's DC limits, which is a 3 x 3 array of TopVia2 where a
-TopMetal2 ring meets a north stub. At the estimated peak workload the
-middle north taps carry about 58 mA at 1.25 times its power.
+The chip's connection to each tap must carry at least 72.4 mA at 70% of the
+technology LEF's DC limits. Where a TopMetal2 ring meets a north stub, that
+takes 11 cuts of TopVia2 at 7 mA each, for example a 3 x 4 array.
 
 3.2 Drop at the taps
 --------------------
@@ -196,13 +225,14 @@ The block's static drop is counted from its taps, which the IR runs hold at
 1.20 V and 0 V. The chip's own grid from its supply to the taps, including
 any difference between the five taps of a rail, must stay within what the
 block leaves of the specification's 2% at 1.25 times peak-workload power.
-That share is given in the following table for top run E.
+That share is given in the following table, as the sum of the lane's and
+the top's drops.
 
 .. include:: power/ir_sum.rst
 
-At the estimated peak workload the block's drop rises to about 1.17% at 1.25
-times its power, so the chip's grid should add no more than about 10 mV on
-either rail at the taps.
+Both rails meet the specification's 2%, with VSS the closer. The chip's
+grid should therefore add no more than 8.8 mV on VSS and 10.6 mV on VDD at
+the taps, at 1.25 times the peak-workload power.
 
 4 Clocks and resets
 ===================
@@ -211,26 +241,34 @@ either rail at the taps.
 ---------------
 
 The clock ports are given in the following table with their insertion
-delay as built, which is the mean clock arrival at the top's port registers,
-and the skew of those registers about that mean (top run E, record run of
-the sign-off command). Inside each lane the tree adds 1.69, 1.07 and
-0.73 ns from the lane's pin at the slow, typical and fast corners (lane
-sign-off, rebuilt).
+delay as built, which is the mean clock arrival at the top's own registers
+(lanes and SRAMs left out), and the largest offset of a port register from
+that mean. Port registers are those on a timed path from an input or to an
+output. The figures come from the top's routed database, timed in mode
+``func`` with the committed SDC and the hand-off SPEF, one corner a
+session. They agree with the port skew items of the top's sign-off run.
+Inside each lane the tree adds 1.69, 1.07 and 0.73 ns from the
+lane's pin at the slow, typical and fast corners (lane sign-off).
 
 =============== =========== ======================== ==========================
 Port            Frequency   Insertion delay,         Port register skew,
                             slow / typical / fast    slow / typical / fast
 =============== =========== ======================== ==========================
-``core_clk``    117.5 MHz   3.94 / 2.52 / 1.75 ns    0.28 / 0.20 / 0.14 ns
-``hclk``        50 MHz      1.32 / 0.83 / 0.56 ns    0.03 / 0.02 / 0.01 ns
-``jtag_tck``    25 MHz      0.91 / 0.60 / 0.42 ns    0.02 / 0.02 / 0.02 ns
+``core_clk``    117.5 MHz   3.52 / 2.26 / 1.57 ns    0.22 / 0.18 / 0.14 ns
+``hclk``        50 MHz      1.03 / 0.65 / 0.44 ns    0.07 / 0.05 / 0.03 ns
+``jtag_tck``    25 MHz      0.98 / 0.61 / 0.41 ns    0.01 / 0.01 / 0.01 ns
 =============== =========== ======================== ==========================
 
 The port budgets of section 5 count from that mean arrival, not from the
 clock pin. The chip's tree must therefore treat each clock pin of the block
 as a sink with the insertion delay above, so that the block's port registers
-and the neighbours' registers are balanced. The SRAMs are clocked 0.14 to
-0.49 ns ahead of their read registers in run E.
+and the neighbours' registers are balanced. The flat SDC of each mode names
+the register that stands for the mean (``g_beam[2].u_beam.out_q[3]`` on
+``core_clk``, ``u_ahb.map_write_data[29]`` on ``hclk`` and
+``u_tap.u_status_sync.q[0]`` on ``jtag_tck``). The banks' read ports are
+clocked 0.06 to 0.58 ns ahead of their read registers at the slow corner,
+and the slot map's read port from 0.10 ns behind to 0.24 ns ahead of its
+own.
 
 4.2 Asynchronous relations
 --------------------------
@@ -254,7 +292,9 @@ act on their domains directly, so the system must release them just after
 a rising edge of ``hclk`` and ``jtag_tck``, within 10 ns and 20 ns of that
 edge at the block's registers. The constraints time both releases as inputs
 of their own clocks, with recovery and removal checked at every register
-that they clear. Run E bounded them to 8.5 ns without a hold check.
+that they clear. ``hresetn`` also clears the crossing reset synchronizers
+on ``core_clk``, and that path is bounded to 18.5 ns from the ``hclk`` edge
+(28.5 ns in ``shift``), its own budget and one core period.
 
 At power-up ``core_rst_n`` and ``hresetn`` must be asserted together and
 overlap by at least four ``hclk`` cycles with both clocks running, because
@@ -320,8 +360,8 @@ The neighbours must meet the following:
 --------
 
 Scan shift needs ``test_mode`` and ``scan_en`` at 1. Each chain stays in one
-domain. The chains as built are given in the following table (scan shift
-simulation of run E's netlist, which passed on all 20 chains).
+domain. The chains as built are given in the following table, as the scan
+shift simulation traced them in the final netlists of both levels.
 
 ============ ============================= ============ ===============
 Bits         Chains                        Clock        Flops a chain
@@ -332,7 +372,11 @@ Bits         Chains                        Clock        Flops a chain
 ============ ============================= ============ ===============
 
 The 20 chains hold 12,010 scan flops. At 25 MHz the longest chain loads in
-27.4 us. The TAP is not scanned.
+27.4 us. The TAP is not scanned. In the release run's own sequence the
+simulation shifted a pattern intact through the lane's four chains, but the
+top's simulation was stopped by its 300 s time-out with an empty log. A
+second run on the same netlists shifted a pattern intact through all 20 of
+the top's chains, each after its traced length.
 
 6.2 Test access port and memory BIST
 ------------------------------------
@@ -371,12 +415,15 @@ A run is made as follows:
    fail for every macro, and the Update-DR ends the run.
 4. The run passes when all 17 done bits are 1 and every fail bit is 0.
 
-The BIST simulation of run E's netlist found the slot map and lane memories
-done at its 32.7 us poll and all 17 macros done without a fail at its
-52.5 us poll, the run having started about 6 us into the simulation. BIST
-overwrites every macro, and a test or core reset during a run leaves them
-undefined (Rebanding switch interface, section 5.1). Software must reload
-everything afterwards (section 7.3).
+The BIST simulation of the release run's netlist, with the kit's SRAM
+models, found the slot map and lane memories done at its 32.7 us poll and
+all 17 macros done without a fail at its 52.5 us poll. In the release run's
+own sequence it was then stopped by its 300 s time-out before it ended the
+run and read the result. A second run on the same netlist passed, with the
+same polls, and a stuck bit planted in the slot map showed as fail bit 8
+alone. BIST overwrites every macro, and a test or core reset during a run
+leaves them undefined (Rebanding switch interface, section 5.1). Software
+must reload everything afterwards (section 7.3).
 
 7 Software
 ==========

@@ -27,29 +27,15 @@ drops add, so the specification's limit of 2% at 1.25 times peak-workload
 power (1.6% at the workload's own power) is shared as 0.5% for the lane and
 1.1% for the top (Rebanding switch specification, section 7.2).
 
-Every figure below is from the runs named with it. "Lane sign-off at
-commit ca10b5d" is the lane's whole sign-off run at that commit. "Top run
-H, peak window" is the power and ir checks on the routed top of run H
-(commit 2d52ec7) over the peak-workload window, with each lane counted at
-the 39.95 mW of the lane's own run through ``power.macro_mw`` (Function
-checks, section 4). The power, IR and current figures are at the corner and
-mode of the ir check, typical (1.20 V, 25 C) in mode ``func``. The tables
-are regenerated as given in section 7.
-
-The closing top, top run K, was built at commit 3f341eb and judged by its
-whole sign-off run at commit ca10b5d. The lane run that its build folder
-named had not finished, so its power check counted every lane at 0 mW
-(``note: the power of rbs_lane is only what Liberty and power.macro_mw
-state, if anything``). Its power of 84.5 mW and its drops of 0.40% on VDD
-and 0.51% on VSS are therefore those of the top's own cells alone, with no
-lane current in the top's grid, and they are not used below. The power
-and ir checks of top run K were then repeated alone on the same database,
-with each lane at the 39.95 mW of its own run: 244.3 mW, a worst static
-drop of 0.884%, and a worst current-density element at 57.7% of the LEF
-limit (a Metal1 cell pin), which passes. The tables below are still those
-of run H and are to be regenerated from that run. The top's own cells draw
-84.51 mW in top run K and 83.62 mW in run H over the same window, and both
-layouts come from the same power grid script.
+Every figure below is from the release build of commit 823f7d2, which
+``make signoff`` built and judged in a clean checkout. "Lane release build,
+commit 823f7d2" is the lane's whole sign-off run in that build and "release
+build, commit 823f7d2" is the top's. In the top's run each lane counts with
+the power of the lane's own run (``each rbs_lane counts with the 39.95 mW
+of its own run``). The power and ir checks pass at both levels. The power,
+IR and current figures are at the corner and mode of the ir check, typical
+(1.20 V, 25 C) in mode ``func``. The tables are regenerated as given in
+section 7.
 
 2 Workload
 ==========
@@ -78,29 +64,27 @@ Top     239,791 to 252,683      12.9 us   1,515          first output frame star
 Configuration over AHB-Lite and the loading of the lane memories lie before
 the window. At the top the banks are only written before the first output
 frame and only read after the last input sample, so the window starts and
-ends where every bank is accessed in every cycle. Top run K's bench printed
-the same window as run H's.
+ends where every bank is accessed in every cycle.
 
 2.2 Peak workload terms
 -----------------------
 
 The specification's peak workload has four terms. Each is compared with the
-window of both runs in the following table.
+window of both levels' runs in the following table.
 
-================================ ================================ ================================ =======
-Term                             Lane sign-off at commit ca10b5d  Top run H, peak window           Verdict
-================================ ================================ ================================ =======
-All beams full                   ``in_valid`` high in 100% of     ``in{b}_valid`` high in 100% of  met
-                                 the window                       the window on every beam
-Every slot carrying a carrier    8 carriers over 16 slots, and a  8 carriers of 2 slots in every   met
-                                 coefficient read for every       lane (workload register script)
-                                 sample
-Full-scale random samples        Full-scale random stimulus,      Hashed 10-bit I and Q, 0.50      met
-                                 0.50 toggles per bit and sample  toggles per bit and sample
-Every SRAM accessed each cycle   Coefficient SRAM 99.93%, sine    Every bank in every cycle by     met
-                                 SRAM 99.87% of the window        one port, the slot map's port B
-                                                                  in 100%
-================================ ================================ ================================ =======
+================================ ================================== ================================== =======
+Term                             Lane release build, commit 823f7d2 Release build, commit 823f7d2      Verdict
+================================ ================================== ================================== =======
+All beams full                   ``in_valid`` high in 100% of the   ``in{b}_valid`` high in 100% of    met
+                                 window                             the window on every beam
+Every slot carrying a carrier    8 carriers over 16 slots, and a    8 carriers of 2 slots in every     met
+                                 coefficient read for every sample  lane (workload register script)
+Full-scale random samples        Full-scale random stimulus, 0.50   Hashed 10-bit I and Q, 0.50        met
+                                 toggles per bit and sample         toggles per bit and sample
+Every SRAM accessed each cycle   Coefficient SRAM 99.93%, sine      Every bank in every cycle by one   met
+                                 SRAM 99.87% of the window          port, the slot map's port B in
+                                                                    100%
+================================ ================================== ================================== =======
 
 The lane SRAMs miss only the first one and two cycles of the window, which
 the first sample takes to reach their read stages. Each bank pair takes one
@@ -127,31 +111,32 @@ registers and other logic follow the power check's own grouping.
 .. include:: power/power_groups.rst
 
 The plan estimated the peak workload at about 185 mW (four lanes of 31 mW
-and a top of 60 mW, which sum to 184 mW). The two runs give 243.4 mW in the
-window. They are compared part by part in the following table (mW).
+and a top of 60 mW, which sum to 184 mW). The release build gives 244.0 mW
+in the window. Plan and build are compared part by part in the following
+table (mW).
 
 =========================== ======== ======== ==========================================
-Part                        Plan     Runs     Parts of the measured figure
+Part                        Plan     Build    Parts of the measured figure
 =========================== ======== ======== ==========================================
 Lane SRAMs, 4 lanes         44.0     36.2     coefficient SRAM 5.92 and sine SRAM
                                               3.14 a lane
 Rest of the lanes           80.0     123.6    clock 40.7, registers 49.8, other
                                               logic 33.0
 Banks                       40.0     39.3     4.80 to 5.03 a bank
-Slot map and rest of top    20.0     44.3     slot map 3.5, clock 16.7, registers
-                                              13.2, other logic 10.9
-Block                       184.0    243.4
+Slot map and rest of top    20.0     44.9     slot map 3.5, clock 17.0, registers
+                                              13.3, other logic 11.1
+Block                       184.0    244.0
 =========================== ======== ======== ==========================================
 
 The SRAMs come close to the plan, at 79.1 mW against 84 mW, and the lane
 SRAMs draw 1.9 mW a lane less than planned. The excess lies in the logic,
-which draws 164.4 mW against 100 mW planned. The clock networks alone take
-57.4 mW of it. Each lane's
-tree draws 10.2 mW, 9.9 mW of it in 648 ``sg13g2_buf_16`` buffers, and the
-top's 16.7 mW, 16.5 mW of it in 753 ``sg13g2_buf_16``. The trees switch in
-every cycle whatever the traffic, and the plan did not count them apart
-from the registers. The registers and other logic of a lane draw 20.7 mW,
-about the 20 mW planned for all of its logic, and those of the top 24.1 mW.
+which draws 164.9 mW against 100 mW planned. The clock networks alone take
+57.7 mW of it. Each lane's tree draws 10.2 mW, 9.9 mW of it in 648
+``sg13g2_buf_16`` buffers, and the top's 17.0 mW, 16.7 mW of it in 754
+``sg13g2_buf_16``. The trees switch in every cycle whatever the traffic,
+and the plan did not count them apart from the registers. The registers and
+other logic of a lane draw 20.7 mW, about the 20 mW planned for all of its
+logic, and those of the top 24.3 mW.
 
 3.2 Power of each SRAM
 ----------------------
@@ -167,7 +152,7 @@ and 26.0 pJ (Liberty, typical). With the kit's 42.3 pJ per write and
 36.0 pJ per read, bank 0 of each pair would draw 38.1 pJ per cycle and
 bank 1 40.2 pJ. Each bank draws about 2.7 pJ a cycle above that, on its
 clock and other input pins. The BIST enables (``A_BIST_MEN``,
-``B_BIST_MEN``) stay low in both runs.
+``B_BIST_MEN``) stay low at both levels.
 
 4 Static IR drop
 ================
@@ -183,7 +168,7 @@ each level and rail is given in the following table.
 .. include:: power/ir_levels.rst
 
 At 1.25 times the power the lane reaches 0.130% against its 0.625%, and the
-top 1.086% on VSS against its 1.375%.
+top 1.135% on VSS against its 1.375%.
 
 4.2 Drop of both levels
 -----------------------
@@ -194,8 +179,8 @@ chip's own grid between its ring and the taps.
 
 .. include:: power/ir_sum.rst
 
-Both rails meet the specification's 2%, with VSS the closer at 1.216%,
-which leaves 9.4 mV for the chip's grid.
+Both rails meet the specification's 2%, with VSS the closer at 1.265%,
+which leaves 8.8 mV for the chip's grid.
 
 4.3 Voltage maps
 ----------------
@@ -208,10 +193,10 @@ one point each.
 
 The drop rises from the north taps towards the corridor between the lanes
 and the banks, where the lanes' current and the banks' current meet. The
-worst points on both rails lie in that corridor above lane 1, at
-(1598, 1032) um on VDD (9.04 mV) and (1575, 1028) um on VSS (10.42 mV).
-The port band along the south edge, which is fed down the lane straps,
-reaches 7.4 mV on VDD and 7.2 mV on VSS.
+worst points of both rails lie in that corridor, on VDD above lane 2 at
+(2930, 1032) um (9.44 mV) and on VSS above lane 1 at (1569, 1028) um
+(10.90 mV). The port band along the south edge, which is fed down the lane
+straps, reaches 7.2 mV on both rails.
 
 5 Supply currents
 =================
@@ -224,7 +209,7 @@ current file, as the current-density check finds it, at 1.25 times the
 workload current. The taps are given in the following table, against 70% of
 the LEF limit of the landing's own width and the plan's landing of at least
 6 um for up to 50 mA (Rebanding switch specification, section 7.3). Each
-rail's five taps together carry the block's whole current, 253.6 mA at
+rail's five taps together carry the block's whole current, 254.2 mA at
 1.25 times, against the 195 mA per rail of the plan.
 
 .. include:: power/taps.rst
@@ -232,10 +217,10 @@ rail's five taps together carry the block's whole current, 253.6 mA at
 The middle north taps carry 28% of each rail, as planned. The three north
 taps of each rail carry 54 to 72 mA, above the plan's 50 mA, which came
 from the 185 mW estimate. Each landing is 20 um wide on TopMetal1 or 10 um
-on TopMetal2, far above the planned 6 um, so the most loaded tap uses 36.4%
+on TopMetal2, far above the planned 6 um, so the most loaded tap uses 36.3%
 of the current that its landing carries at 70% of the LEF limit. The worst
 element within 100 um of the VSS middle tap is a Metal5 strap of the slot
-map's grid at 48.4% of its limit.
+map's grid at 48.5% of its limit.
 
 5.2 Lane pin straps
 -------------------
@@ -281,21 +266,16 @@ following table.
 
 .. include:: power/density.rst
 
-The top misses the specification's current-density limit on one element.
-A Metal1 piece of VSS, 0.25 um wide, at (1610.4, 1027.7) to
-(1610.5, 1028.4) um carries 0.177 mA at 1.25 times the workload current,
-70.8% of its LEF limit. It lies at the VSS pin of the buffer
-``fanout12758`` in the corridor between lane 1 and its bank pair, 35 um
-from the worst VSS drop of section 4.3. Every other element of the top is
-at or below 48.4% (Metal5, at the VSS middle tap), and every TopMetal layer
-and via at or below 24.1%. The lane passes, with its worst element, a Metal1
-piece, at 26.6%.
-
-The element lies in run H's layout. Top run K's placement has not been
-checked with the lanes' current. Its own sign-off currents, with the lanes
-at 0 mW, already bring a Metal1 piece of VSS at (3007.8, 1028.2) um, in the
-corridor above lane 2, to 57.4%. Whether run K meets the limit in that
-corridor once the lanes' current is added is not known.
+Both levels meet the specification's current-density limit, with no
+element at or above 70%. The top's worst element is a Metal1 piece of VSS,
+0.26 um wide, at (2993.8, 1028.7) to (2994.0, 1028.2) um, which carries
+0.161 mA at 1.25 times the workload current, 61.9% of its LEF limit. It
+lies in the corridor between lane 2 and its bank pair, beside the VSS pin
+of the tie cell ``g_lane[2].u_banks.g_bank[0].u_memory.u_macro_2196``,
+64 um east of the worst VDD drop of section 4.3. The worst element of every
+other layer and via of the top is at or below 48.5% (Metal5, at the VSS
+middle tap), and that of every TopMetal layer and via at or below 24.1%.
+The lane's worst element, a Metal1 piece of VSS, is at 26.6%.
 
 7 Regeneration
 ==============
@@ -304,14 +284,20 @@ The tables and maps in ``doc/power`` are generated by
 ``tests/power_report/power_report.py`` from a sign-off folder of each level.
 ``tests/power_report/geometry.tcl`` first writes the outline, pins, SRAMs
 and lane straps of each database, and the project's current-density check
-is run again on each level. The figures above were made with the following
-command.
+is run again on each level. The figures above were made from the sign-off
+folders of the release build with the following command, in which
+``CHECKOUT`` is the clean checkout of commit 823f7d2.
 
 .. code-block:: text
 
-   make -j 3 power-report SIGNOFF_TOP=build/signoff/top_h_pwin \
-     SIGNOFF_LANE=build/wt_n_build/signoff/rbs_lane \
-     POWER_TOP_RUN='top run H, peak window' POWER_LANE_RUN='lane sign-off at commit ca10b5d'
+   make -j 2 power-report SIGNOFF_TOP=$CHECKOUT/build/signoff/rbs_top \
+     SIGNOFF_LANE=$CHECKOUT/build/signoff/rbs_lane POWER_BUILD=build/power_report_rel \
+     POWER_TOP_RUN='release build, commit 823f7d2' \
+     POWER_LANE_RUN='lane release build, commit 823f7d2'
+
+The ``make signoff`` of that checkout ends with the same step under the
+default run names, and its tables and maps agree with these apart from the
+names.
 
 Without these variables the command reads the final build in
 ``build/signoff/rbs_top`` and ``build/signoff/rbs_lane``, and
@@ -319,15 +305,14 @@ Without these variables the command reads the final build in
 writes nothing and fails when an input file or a report section is
 missing, when a line cannot be parsed, when the power of either level
 differs from its ir run's total by more than 1%, or when a worst drop
-differs from the ir log's percentage. It was seen to fail on a current file
-cut in mid-line, on an activity table cut short, and on a density report
-without its feed section and without its verdict. On top run K's sign-off
-folder it stops with ``power-report: top power 244.323 mW differs from its
-ir run's 84.500 mW``, because that run counted the lanes at 0 mW
-(section 1).
+differs from the ir log's percentage. On copies of the release build's
+files it was seen to fail on a current file cut in mid-line, on an activity
+table cut short, and on a density report without its feed section and
+without its verdict. On the sign-off folder of top run K (built at commit
+3f341eb), whose power check counted every lane at 0 mW because the lane run
+that it named had not finished, it stops with ``power-report: top power
+244.323 mW differs from its ir run's 84.500 mW``.
 
 The script also writes ``workload.rst`` and ``macro_access.rst``, which are
-not used here. They take the window's length from the clock cycles of the
-whole bench run, so their window, sample and burst counts are wrong for a
-windowed run. The window of section 2.1 is typed from the bench's figures,
-and the enable shares of section 3.2 come from the windowed activity.
+not included here. Both count over the bench's power window, and their
+window, cycle counts and enable shares agree with sections 2.1 and 3.2.
