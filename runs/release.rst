@@ -82,7 +82,13 @@ The top's summary lines of the plain run are given below.
 
 The clock check failed only because the clock slew row of run K was still
 in the pending list and nothing failed under it: the worst clock pin was
-57.4 ps against 150 ps at the typical corner. That row has been taken out.
+57.4 ps against 150 ps at the typical corner. That row has been taken out,
+and rows for the new electrical misses were added (commit 326c1b1). With that
+list, ``signoff run signoff/rbs_top.toml --only clocks,electrical`` on the
+same release build (at commit fff535d) gave clocks PASS, 33 of 33 items, and
+electrical OPEN, every failing item under its row. A plain run of the top
+would then be left with open rows only (electrical, sdc, mutants); its
+release run fails on them all the same.
 
 3 Figures
 =========

@@ -72,7 +72,9 @@ SIGNOFF_RECORD=--record` in a fresh clone (`runs/release.rst`).
 
 The top is therefore not signed off. The clocks check failed only on a
 stale pending row of run K, under which nothing failed (worst clock pin
-57.4 ps against 150 ps); that row is gone. These rows stand in
+57.4 ps against 150 ps); that row is gone, and a later `--only
+clocks,electrical` run on the same build passes clocks and leaves
+electrical open under its rows. These rows stand in
 `signoff/pending`, each with its best figure and cause:
 
 - top electrical, slew: `u_map.u_memory.u_macro/A_WEN` at 0.713 ns and
