@@ -212,11 +212,9 @@ set_input_delay  {*}$fabric_reference -min 0.0             [get_ports hresetn]
 set_input_delay  {*}$test_reference -max [expr {0.5 * $test_period}] [get_ports jtag_trst_n]
 set_input_delay  {*}$test_reference -min 0.0 [get_ports jtag_trst_n]
 
-# hresetn also clears the crossing reset synchronizers on core_clk with
-# core_rst_n, which release on core_clk. The bound counts from the hclk
-# edge, so it is the system's half period and one core period.
-set_max_delay [expr {$hresetn_budget + 8.5}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
+# hresetn reaches the core side's crossing reset synchronizer only through
+# a register on hclk, so its release into core_clk is a fabric_clk to
+# core_clk crossing, bounded below like the others.
 
 # TDO is cleared by jtag_trst_n too, on the falling edge half a period after
 # the release. Until the next rising edge the TAP stays in Test-Logic-Reset,

@@ -12,8 +12,9 @@ Rebanding switch design review
 The plan was reviewed before design work against the requirements alone.
 Each finding was shown with a failing case worked through the plan, and the
 plan or the Rebanding switch interface was changed as stated. Findings R1 to
-R10 come from the first review, S1 to S5 from a second set of cases, and
-S6 from the reset constraints of the first full pass.
+R10 come from the first review, S1 to S5 from a second set of cases, S6
+from the reset constraints of the first full pass, and S7 from the sign-off
+``sdc`` check of release 1.0.
 
 The findings are listed in the following table. Lane and top bench runs
 are given by their ``+test`` name. Every bench run and RTL assertion named
@@ -185,12 +186,26 @@ a lane boundary (top routing record).
        is late by the tree's insertion delay could be taken on that edge
        at one register and on the next at another.
      - serious
-     - Each is now an input of its own clock, at the AHB budget of 9 ns
-       for ``hresetn`` and a quarter of the ``jtag_tck`` period for
-       ``jtag_trst_n`` (TDO is cleared too, on the falling edge), so that
-       recovery and removal are timed at every register they clear.
-       ``core_rst_n`` reaches only synchronizers and keeps its bound.
+     - Each is now an input of its own clock, at half of its clock's
+       period (10 ns for ``hresetn``, 20 ns for ``jtag_trst_n``; TDO is
+       cleared too, on the falling edge), so that recovery and removal are
+       timed at every register they clear. ``core_rst_n`` reaches only
+       synchronizers and keeps its bound.
      - sign-off timing of the top, every mode and corner
+   * - S7
+     - ``hresetn`` also entered the core side's crossing reset
+       synchronizer on ``core_clk``, together with ``core_rst_n``. Its
+       release there starts from the ``hclk`` edge and its 10 ns input
+       budget, so no bound of one core period could be met: the
+       constraints bounded it to 18.5 ns, and the sign-off ``sdc`` check
+       rejected that bound in every run of the routed top.
+     - minor
+     - ``hresetn`` now reaches that synchronizer through a register on
+       ``hclk`` that it clears at once and that releases on the next
+       ``hclk`` edge, so the release into ``core_clk`` is a crossing from a
+       register, bounded to one core period like the others. The joint
+       reset's outcome by ``hclk`` edge (interface 5.2) is unchanged.
+     - top ``resets``; sign-off ``sdc`` and ``crossings`` of the top
 
 The interface references are to sections of the Rebanding switch interface,
 and the plan references to the Rebanding switch specification.

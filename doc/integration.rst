@@ -292,9 +292,10 @@ act on their domains directly, so the system must release them just after
 a rising edge of ``hclk`` and ``jtag_tck``, within 10 ns and 20 ns of that
 edge at the block's registers. The constraints time both releases as inputs
 of their own clocks, with recovery and removal checked at every register
-that they clear. ``hresetn`` also clears the crossing reset synchronizers
-on ``core_clk``, and that path is bounded to 18.5 ns from the ``hclk`` edge
-(28.5 ns in ``shift``), its own budget and one core period.
+that they clear. ``hresetn`` also clears the core side's crossing reset
+synchronizer on ``core_clk``, through a register on ``hclk`` that it clears
+at once and that releases on the next ``hclk`` edge; that register's path
+into ``core_clk`` is bounded to one core period like the other crossings.
 
 At power-up ``core_rst_n`` and ``hresetn`` must be asserted together and
 overlap by at least four ``hclk`` cycles with both clocks running, because

@@ -114,11 +114,17 @@ reason = "the raw core reset reaches only reset synchronizers, which assert at o
 scheme = "other"
 from = ["hresetn", "jtag_trst_n"]
 modes = ["func", "mbist"]
-reason = "the bus and test resets are released by their systems on a rising edge of hclk and jtag_tck (interface, section 5.1), so they clear their own domains directly; hresetn also enters the crossing reset synchronizers, with core_rst_n, and the fabric reset synchronizer"
+reason = "the bus and test resets are released by their systems on a rising edge of hclk and jtag_tck (interface, section 5.1), so they clear their own domains directly; hresetn also enters the fabric side's crossing reset synchronizer, with core_rst_n, and the fabric reset synchronizer, all on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.fabric_released"]
+modes = ["func", "mbist"]
+reason = "the fabric reset, registered on hclk, reaches only the core side's crossing reset synchronizer, which asserts at once and releases on core_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hresetn", "jtag_trst_n"]
+from = ["core_rst_n", "hresetn", "jtag_trst_n", "u_resets.fabric_released"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
 

@@ -60,9 +60,26 @@ module rbs_reset_control (
   // neither create nor complete a request.
   assign both_in_reset_n = core_rst_in_n | hresetn;
 
+  // The core side's synchronizer sees the fabric reset through a register on
+  // hclk that hresetn clears, so that its release reaches core_clk one hclk
+  // edge later as a register output, not from the pin, whose timing is
+  // budgeted against hclk alone. Its assertion stays immediate.
+  logic fabric_released;
+  logic core_side_in_reset_n;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_released <= 1'b0;
+    end else begin
+      fabric_released <= 1'b1;
+    end
+  end
+
+  assign core_side_in_reset_n = core_rst_in_n | fabric_released;
+
   rbs_reset_sync u_core_crossing (
     .clk        (core_clk),
-    .rst_in_n   (both_in_reset_n),
+    .rst_in_n   (core_side_in_reset_n),
     .test_mode  (test_mode),
     .rst_n      (core_crossing_rst_n),
     .rst_sync_n ()
