@@ -1,0 +1,50 @@
+# ============================================================================
+# grt_post.tcl                   Last design repair on global-route parasitics
+# ============================================================================
+
+# The global-route stage repairs slew, load and fanout first, then hold and
+# antennas, and the last two undo some of the first. In the release build,
+# hold buffers and antenna jumpers left two SRAM input pins over their slew
+# limit (0.918 and 0.738 ns on this stage's estimate against 0.595 at slow),
+# and the long-wire buffer that the repair itself had put on a lane's valid
+# net drove 27 gates and their 27 diodes, which the same pass never checked.
+# Sign-off found all three. So the repair runs once more here, on the
+# parasitics of the final global route, and the stage's estimate must then
+# be clean before detailed routing starts.
+#
+# Lane outputs have no fanout limit in the lane's timing view, so the
+# design-wide limit of 8, as Liberty gives every standard cell, covers them.
+set_max_fanout 8 [current_design]
+
+estimate_parasitics -global_routing
+
+proc grt_post_violations {} {
+  set slew   [sta::max_slew_violation_count]
+  set cap    [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  return [list $slew $cap $fanout]
+}
+
+lassign [grt_post_violations] slew cap fanout
+utl::info FLW 980 "Before the last repair: $slew slew, $cap load and $fanout fanout violations on the global-route estimate."
+
+global_route -start_incremental
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
+
+# The new nets may break the antenna rule like any other.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_last.log
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+lassign [grt_post_violations] slew cap fanout
+utl::info FLW 981 "After the last repair: $slew slew, $cap load and $fanout fanout violations on the global-route estimate."
+if {$slew + $cap + $fanout > 0} {
+  utl::error FLW 982 "The global-route estimate still has slew, load or fanout violations after the last repair."
+}
+
+# The guides written by the stage came before this repair.
+write_guides $::env(RESULTS_DIR)/route.guide
