@@ -380,7 +380,10 @@ elaborated RTL of both levels to these rules.
 
 The toggles and held fields of the configuration crossing are cleared only
 while both the core and the fabric domain are in reset (Rebanding switch
-interface, section 5.1).
+interface, section 5.1). The core side's synchronizer of that joint reset
+takes ``hresetn`` through a register on ``hclk`` that ``hresetn`` clears, so
+that the release into ``core_clk`` starts from a register and falls under
+the crossing bound of section 6.3.
 
 6.3 Crossings
 -------------
@@ -619,4 +622,9 @@ Commit     Change
            still in Test-Logic-Reset at the first falling edge after
            ``jtag_trst_n`` is released, the reason for the TDO timing
            exception (design review S6).
+9b2f23f    ``hresetn`` reaches the core side's crossing reset synchronizer
+           through a register on ``hclk`` that it clears, so that its
+           release into ``core_clk`` starts from a register, not from the
+           pin and its 10 ns ``hclk`` budget (sign-off ``sdc`` check of
+           release 1.0, design review S7).
 ========== ====================================================================

@@ -22,8 +22,10 @@ below. Both benches pass with one output sample per beam per cycle.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message and
-in the run record that follows it. One such change followed (commit
-6a03c39, failing bench run `bist_reset`).
+in the run record that follows it. Such changes followed at commit
+6a03c39 (failing bench run `bist_reset`) and commit 9b2f23f (the sign-off
+`sdc` check of release 1.0, which rejected the bound from `hresetn` into
+the core side's crossing reset synchronizer).
 
 The top's DRC runs the kit's main rule decks only, as a release run of a
 design over 10,000 cells does (`[decks] extra_rules = false` in
