@@ -5,6 +5,22 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock gates held in place through the tree step (cts_pre.tcl) are free
+# again for legalization, and the wire from each to its tree is reported.
+foreach inst $::top_fixed_gates {
+  $inst setPlacementStatus PLACED
+  set output [$inst findITerm GCLK]
+  lassign [lrange [$output getAvgXY] 1 2] gx gy
+  set reach 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set reach [expr {max($reach, [ord::dbu_to_microns [expr {abs($x - $gx) + abs($y - $gy)}]])}]
+    }
+  }
+  utl::info FLW 959 [format "Clock gate %s drives its tree from %.0f um away." [$inst getName] $reach]
+}
+
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
