@@ -46,14 +46,8 @@ if {$slew + $cap + $fanout > 0} {
   utl::error FLW 982 "The global-route estimate still has slew, load or fanout violations after the last repair."
 }
 
-# Detailed routing starts only with timing nearly met on the estimate. In
-# run L the stage ended at -0.234 ns setup, which routing took to -0.629.
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-utl::info FLW 983 [format "Global-route estimate: worst setup %.3f ns, worst hold %.3f ns." $setup_slack $hold_slack]
-if {$setup_slack < -0.05 || $hold_slack < 0.0} {
-  utl::error FLW 984 "The global-route estimate misses timing; detailed routing is not started."
-}
+source $::env(TOP_FLOW)/grt_gate.tcl
+grt_timing_gate
 
 # The guides written by the stage came before this repair.
 write_guides $::env(RESULTS_DIR)/route.guide
