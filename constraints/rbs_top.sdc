@@ -97,7 +97,30 @@ source /opt/signoff/sdc.tcl
 # Port budgets count from the mean clock arrival at the registers, which
 # sign-off takes with each lane and SRAM as a block. Flat timing reads the
 # lanes' registers as cells, clocked 0.13 ns (fast) to 0.34 ns (slow)
-# before the top's, so there the reference is chosen among the top's own.
+# before the top's, so there the reference is chosen among the top's own,
+# and only among registers whose clock is not inverted on its way: a
+# reference behind an inverter, such as the TAP's TDO register on the
+# falling edge of jtag_tck, would move every budget of that clock by half
+# a period.
+proc top_clock_inverted {pin} {
+  set inverted 0
+  set net [get_nets -quiet -of_objects $pin]
+  while {[llength $net]} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} { break }
+    set cell [get_cells -of_objects $driver]
+    set lib [get_lib_cells -quiet -of_objects $cell]
+    if {![llength $lib]} { break }
+    if {[get_property $lib is_inverter]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![get_property $lib is_buffer]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return $inverted
+}
+
 proc top_reference {clock} {
   if {![llength [get_cells -quiet -filter "ref_name == rbs_lane && is_hierarchical" *]]} {
     return [at_mean_arrival $clock]
@@ -106,7 +129,9 @@ proc top_reference {clock} {
     get_property $macro ref_name }]]
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies $skip] $clock] {
-    if {![string match {g_lane\[*\].u_lane/*} [get_full_name $pin]]} { dict set times $pin [lindex $corners 1] }
+    if {![string match {g_lane\[*\].u_lane/*} [get_full_name $pin]] && ![top_clock_inverted $pin]} {
+      dict set times $pin [lindex $corners 1]
+    }
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
   set ranked [lsort -real -index 1 [lmap {pin time} $times { list $pin [expr {abs($time - $mean)}] }]]
