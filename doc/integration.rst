@@ -108,10 +108,36 @@ names all 328 signal ports.
 
 The block is not signed off. The lane passed its sign-off in the release
 run, also to the release bars, but the top's ended in SIGNOFF FAIL. Two
-SRAM input pins exceed their slew limit and one signal net drives 27 gates
+SRAM input pins exceeded their slew limit and one signal net drove 27 gates
 against a fanout limit of 8, and the bound on ``hresetn`` of section 4.3
-and the mutant score stand open. The clocks check failed only on a pending
+and the mutant score stood open. The clocks check failed only on a pending
 row for a clock slew miss that no longer occurs.
+
+The closing build, run M at commit 2cd128c (closure record, sections 13 to
+16), removes all of these but the mutant score: the lane passes both of
+its sign-off runs again, and the top's plain run gives SIGNOFF OPEN with
+the mutant check alone open, its release run SIGNOFF FAIL on that check
+alone. ``make handoff`` wrote run M's views by the same target. The
+figures of run M that differ from those in these notes, from its sign-off
+runs, are:
+
+- top setup +0.103 ns (func, slow) and hold +0.010 ns (fast), in sign-off
+  and in flat timing with the SDC of commit daad239;
+- worst clock pin slew 120.2 ps at the typical corner;
+- mean clock arrival at the registers, slow / typical / fast:
+  ``core_clk`` 3.36 / 2.14 / 1.48 ns, ``hclk`` 1.38 / 0.87 / 0.58 ns,
+  ``jtag_tck`` 1.77 / 1.12 / 0.77 ns (sign-off's clock arrival figures,
+  not the insertion delays of section 4.1); worst port skew 0.28, 0.03
+  and 0.27 ns at the slow corner;
+- static drop 0.810% on VSS and 0.734% on VDD, power 243.4 mW at peak
+  workload;
+- standard-cell area 424,258 um2, 21,110 synthesized cells;
+- ``hresetn`` reaches the core side's crossing reset synchronizer through
+  a register on ``hclk`` (section 4.3).
+
+Outline, pin order, taps and port budgets come from the same scripts and
+constraints in both builds; pin positions and layer use of run M were not
+compared with those given here.
 
 2 Pins
 ======

@@ -11,8 +11,9 @@ list: setup, slew and load, clock slew, DRC, mutants and flat-timing hold.
 This record gives the cause found for each, the fix, and the runs that
 judged it. Run H was built at commit 2d52ec7 and judged at the commits
 that followed it, run K was the last build before the release, the release
-build of commit 823f7d2 is the closing one (sections 10 and 11), and the
-repair stage was first tried on run E's routed database. Every run used 8 threads from
+build of commit 823f7d2 is release 1.0 (sections 10 and 11), run M at
+commit 2cd128c is the closing build (sections 13 to 16), and the repair
+stage was first tried on run E's routed database. Every run used 8 threads from
 synthesis to GDS.
 
 1 Estimate against extraction
@@ -391,3 +392,198 @@ step's split of a clock net over 8 loads was exercised on run K's placed
 database only, since no clock net of the release build had more than 8
 loads. In the make run the top's scan shift and BIST simulations ran past
 their time limit beside the sign-off runs, and passed when run again.
+
+13 Run L
+========
+
+Run L was built at commit 34e77fd by ``make signoff SIGNOFF_RECORD=--record``
+in the release clone, whose build folder held the release build. The lane's
+stage inputs had not changed since 823f7d2, so its stages were not run
+again; both lane sign-off runs ran at 34e77fd and passed. The top was
+rebuilt from synthesis with two changes against the release's open rows.
+
+- Reset (commit 9b2f23f, design review S7): ``hresetn`` reaches the core
+  side's crossing reset synchronizer through a register on ``hclk``, and the
+  18.5 ns bound from the pin is gone. Sign-off's bench (12 runs) and
+  coverage passed on the changed RTL, and its mutant check drew the same 30
+  and 20 mutants and caught 25 and 18, as before.
+- Slew, load and fanout (commit f449436): the global-route stage repairs
+  them first and then hold and antennas, and the later repairs undid the
+  first. On the release build's final global route the estimate already
+  showed ``u_map.u_memory.u_macro/A_WEN`` at 0.918 ns and
+  ``g_lane[2].u_banks.g_bank[1].u_memory.u_macro/A_DIN[9]`` at 0.738 ns
+  (limit 0.595 ns), and ``wire13168`` at 54 loads, so the pending row's
+  statement that the estimate had passed them was wrong. A hook after the
+  stage now runs ``repair_design`` once more with a design fanout limit of
+  8, reroutes incrementally, repairs antennas again, and stops the flow if
+  the estimate keeps a violation. On the release build's clock tree
+  database it found 2 slew, 3 load and 7 fanout violations, added 42
+  buffers and left none, at +0.315 ns setup and +0.100 ns hold.
+
+In run L the hook found 0 slew, 0 load and 12 fanout violations and left
+none. The stage's own timing repair, however, ended at -0.167 ns setup on
+``u_config.gain[2]``, the estimate after the stage read -0.234 ns, and the
+repair stage's extraction of the routed top read -0.629 ns (TNS -9.736 ns)
+on the flow's constraints at the slow corner:
+
+.. code-block:: text
+
+   u_config.u_held_gate.u_cell/GCLK (sg13g2_slgcp_1)   cap 0.249 pF  slew 1.562  delay 1.310
+   u_config.address[8]$_DFF_PN0_/CLK                  arrival 5.199 ns
+   u_config.gain[2]$_DFFE_PN0P_/CLK                   arrival 3.372 ns (next edge)
+   slack                                               -0.629 (VIOLATED)
+
+The tree builder moves each clock gate to the centre of its sinks' box
+before it builds the gate's own tree, unless the gate is fixed. The held
+configuration clock has 47 sinks on both sides of lane 2's bank pair, so
+the centre fell inside a bank, and legalization put the gate at
+(2,705, 1,030) um, 526 um south of the tree root that the builder then
+placed north of the bank. Global routing took the gate's output around the
+bank (0.230 pF of wire against the 520 um between the pins), and the
+weakest gate cell drove it with 1.3 ns of delay that the tree did not
+balance. In the release build the same gate had stayed beside its root.
+The repair stage started its full reroute on the miss and was stopped, and
+run L was not judged by sign-off.
+
+14 Run M
+========
+
+Run M holds every clock gate in place through the tree step (commit
+20f0b24): the gates are FIRM while the builder runs, so it neither moves
+nor clones them, and the step reports each gate's reach to its tree. The
+held configuration gate then drove its tree from 149 um, and the clock tree
+step ended at +0.13 ns setup and +0.09 ns hold. The global-route hook found
+0 slew, 0 load and 8 fanout violations and left none, and the estimate
+after the stage was +0.296 ns setup and +0.101 ns hold.
+
+Two faults of the flow's own checks showed in this run and were fixed
+before its final build:
+
+- The timing gate that the same commit added ahead of detailed routing
+  compared ``sta::worst_slack_cmd``, which returns seconds, with floors in
+  ns, and printed 0.000 ns for both slacks; it could not stop a run.
+  Commit 7db0b4b converts the figure and moves the gate to
+  ``flow/rbs_top/grt_gate.tcl``. Run alone on run M's global-route
+  database it passes at +0.296 and +0.101 ns, and stops with FLW-0984 when
+  the setup floor is set to 1.0 ns.
+- The repair stage's extraction of the routed top met setup (+0.103 ns),
+  hold (+0.010 ns), slew and load, but the stage counted ``place10185``
+  (8 gates and one diode that detailed routing had added) as a fanout miss
+  and began to reroute the whole top. Sign-off counts gates only (release
+  1.0 gave ``wire13168`` a fanout of 27 for 27 gates and 27 diodes).
+  Commit 2cd128c counts loads other than diodes. Run alone on run M's
+  routed database the new count gives no miss at Liberty's limit and 2,315
+  with a design limit of 4. The stopped reroute was not judged.
+
+Run M was then built again at commit 2cd128c from the global-route stage
+on, in the same clone, since the two fixes changed only that stage's and
+the repair stage's scripts. Global route gave the same figures (+0.296 ns
+setup, +0.101 ns hold on the estimate, overflow 0), detailed routing ended
+with 0 violations after one antenna round (21 diodes), and the repair
+stage found nothing to repair: +0.103 ns setup and +0.010 ns hold on its
+own extraction, with no slew, load or fanout miss. Run M's database at
+2cd128c thus holds synthesis, floorplan and placement made at 34e77fd and
+the clock tree made at 20f0b24, whose inputs are the same in content at
+2cd128c, and every later stage made at 2cd128c. The stage times were 2 min
+3 s (synthesis), 6 min 26 s (clock tree), 13 min 29 s (global route) and
+21 min 29 s (detailed route).
+
+15 Sign-off of run M
+====================
+
+``make signoff SIGNOFF_RECORD=--record`` then ran both levels' sign-off
+at commit 2cd128c: the lane's plain and ``--release`` runs beside the top's
+last stages, and the top's two runs once the lane's had ended. The lane
+gave SIGNOFF PASS in both runs with the figures of the release build
+(setup +0.235 ns, hold +0.020 ns, IR 0.104%, 39.95 mW). The top gave:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  sdc          34 of 34 items passed
+   PASS  crossings    11 of 11 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN rbs_top (not signed off): 29 passed; open: mutants
+   (--release)  SIGNOFF FAIL rbs_top (not signed off): 30 passed; failed: mutants
+
+The figures are given in the following table, against the release build.
+
+=============================== ======================= =======================
+Check                           Release build           Run M (2cd128c)
+=============================== ======================= =======================
+Setup, worst mode and corner    +0.490 ns (func, slow)  +0.103 ns (func, slow)
+Hold, worst mode and corner     +0.030 ns (fast)        +0.010 ns (fast)
+Slew over the limit             2 SRAM pins             0 (worst 0.517 ns at a
+                                                        bank A_ADDR, limit
+                                                        0.595 ns)
+Load over the limit             0                       0 (worst 62.92 fF at
+                                                        the slot map's A_DOUT,
+                                                        limit 64 fF)
+Fanout over the limit           1 pin (27 gates)        0 (worst 8)
+Clock slew, worst (typical)     57.4 ps                 120.2 ps, none over
+                                                        150 ps
+``sdc`` bound on ``hresetn``    18.5 ns, failed         gone, check passes
+Static IR drop, worst rail      0.908% (10.9 mV)        0.810% (9.72 mV, VSS);
+                                                        VDD 0.734%
+DRC (main decks), LVS           0, clean                0, clean
+Power, peak workload            244.0 mW                243.4 mW
+Standard-cell area              425,740 um2             424,258 um2
+Synthesized cells               21,587                  21,110
+=============================== ======================= =======================
+
+The two levels' drops summed at 1.25 times give (0.810% + 0.104%) x 1.25 =
+1.14%, within 2%. Setup is 0.39 ns below the release build's: the clock
+gates now stay where global placement put them, and two bank read gates of
+lanes 0 and 3 drive their trees from 345 to 363 um (cts log, FLW-0959). The
+worst clock pin, 120.2 ps on ``u_config.cfg_wdata[9]``, is under the
+limit, and the release build's 57.4 ps came with the gates beside their
+roots. Hold at the fast corner is +0.010 ns, met but thin.
+
+The project's own checks on run M gave:
+
+- model tests, the reset simulation of both levels and the macro reset
+  check: pass;
+- scan shift: pass, all 20 top chains (up to 685 flops, 12,011 scan
+  flops) and the lane's 4;
+- BIST through the TAP on the final netlist: all 17 macros pass, and the
+  planted stuck bit shows as fail bit 8 alone;
+- current density at 1.25 times the peak workload current: pass, top
+  worst 48.6% of the LEF limit (VSS, Metal5 and the TopMetal1 feed at
+  (2,215, 1,804) um), lane worst 26.6%;
+- flat timing: **failed** in the make run, on the jtag inputs alone
+  (setup -4.561 ns, ``jtag_trst_n`` to ``u_tap.state[15]`` RESET_B, in
+  func and mbist at the slow corner; -1.906 ns at the fast corner). The
+  flat branch of the SDC's port reference took ``u_tap.tdo``, which is
+  clocked on the falling edge of ``jtag_tck`` through an inverter, as
+  test_clk's reference register, which moves every jtag budget by half a
+  period. Sign-off and the flow never take that branch. Commit daad239
+  limits the reference to registers clocked without an inversion, and
+  flat timing of run M's database with that SDC passes in all six
+  sessions: setup +0.103 ns (func, slow), +0.273 ns (mbist, slow),
+  +0.532 ns (shift, slow); hold +0.079 ns at the slow corner and
+  +0.010 ns at the fast one.
+
+16 Failed and unchecked in run M
+================================
+
+Run M's top is not signed off: the mutant check catches 25 of 30 against
+a bar of 26, as in every run since the release, for the reasons in the
+function record and the pending list. The flat timing check failed in the
+make run and passes only with the SDC of daad239, whose change lies in a
+branch that the flow and sign-off do not take; that commit changes the
+SDC's content, so the next build from it runs the top again from
+synthesis, and no whole build of it was made. The global-route timing
+gate (7db0b4b) was exercised in run M's final build at the default
+floors, and the fanout count of the repair stage (2cd128c) found nothing
+to repair there. The extra DRC decks were not run on the top. Hold at the
+fast corner is +0.010 ns on both sign-off and flat timing, on top paths
+into SRAM data pins. Across a lane edge the worst flat hold path is
++0.054 ns at the fast corner (``g_lane[0].u_lane`` ``out_i[6]`` into the
+bank's ``a_write_data[22]``); the same path was not compared one by one
+with the top's own run, so the views' difference on it is not measured
+here, and the lane's hold margin at its edge pins was not changed.

@@ -21,16 +21,16 @@ rbs_top,bench_power_start_ns,239791
 rbs_top,bench_samples_per_cycle,1
 rbs_top,bench_traffic_end_ns,323231
 rbs_top,bench_traffic_start_ns,235190
-rbs_top,cell_area_um2,425740
+rbs_top,cell_area_um2,424258
 rbs_top,core_area_um2,7.70109e+06
 rbs_top,die_area_um2,8.0864e+06
-rbs_top,excepted_endpoints,2865
-rbs_top,exceptions,22
-rbs_top,hold_slack_ns,0.030163
-rbs_top,max_delays_ns,55.5
+rbs_top,excepted_endpoints,2759
+rbs_top,exceptions,20
+rbs_top,hold_slack_ns,0.009852
+rbs_top,max_delays_ns,8.5
 rbs_top,period_ns,8.51
-rbs_top,power_mw,244
-rbs_top,setup_slack_ns,0.489728
-rbs_top,synth_cells,21587
-rbs_top,timed_endpoints,20510
-rbs_top,wire_length_um,2.84837e+06
+rbs_top,power_mw,243.442
+rbs_top,setup_slack_ns,0.10275
+rbs_top,synth_cells,21110
+rbs_top,timed_endpoints,20518
+rbs_top,wire_length_um,2.8151e+06

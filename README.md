@@ -13,12 +13,15 @@ instances in all.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. Release 1.0 (commit 823f7d2) was built
-from a clean checkout by `make signoff`. The lane gives SIGNOFF PASS in its
-plain and its release run. The top is routed to GDS with no DRC, LVS or
-antenna violation and meets setup and hold in every mode and corner, but
-both of its runs give SIGNOFF FAIL on the rows listed under Release 1.0
-below. Both benches pass with one output sample per beam per cycle.
+The design is **not signed off**. The closing build, run M (commit
+2cd128c), was built and judged by `make signoff`. The lane gives SIGNOFF
+PASS in its plain and its release run. The top is routed to GDS with no
+DRC, LVS or antenna violation, meets setup, hold, slew, load, fanout and
+clock-slew limits in every mode and corner, and passes every sign-off check
+but one: its plain run gives SIGNOFF OPEN with the mutant check alone open
+(25 of 30 caught against a bar of 26), and its release run gives SIGNOFF
+FAIL on that check alone. Both benches pass with one output sample per beam
+per cycle. Release 1.0 (commit 823f7d2) is kept below for its record.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message and
@@ -34,16 +37,15 @@ after 130 minutes, so the extra rules are not checked on the top.
 
 ## Targets and results
 
-The targets are the specification's. Every figure below is from the
-release build of commit 823f7d2 and its sign-off runs (`runs/release.rst`,
-`runs/rbs_top_closure.rst` sections 10 and 11), and from the project's own
-checks on the same build.
+The targets are the specification's. Every figure below is from run M,
+commit 2cd128c, and its sign-off runs (`runs/rbs_top_closure.rst` sections
+13 to 16), and from the project's own checks on the same build.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Core clock, lane | 8.51 ns | setup +0.235 ns, hold +0.020 ns, every mode and corner |
-| Core clock, top | 8.51 ns | setup +0.490 ns, hold +0.030 ns, every mode and corner |
-| Core clock, flat across the hierarchy | 8.51 ns | setup +0.490 ns, hold +0.025 ns (fast), every mode |
+| Core clock, top | 8.51 ns | setup +0.103 ns, hold +0.010 ns, every mode and corner |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.103 ns, hold +0.010 ns (fast), every mode, with the port reference of commit daad239; failed in the make run on the jtag inputs (closure record, section 15) |
 | Lane latency, port to port | at most 13 cycles | 8 cycles (lane bench `workload`) |
 | Latency spread over slots | 0 | 0 |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
@@ -51,16 +53,55 @@ checks on the same build.
 | Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 |
 | Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 |
 | Channels between lanes | at most 30 um | 30 um, floorplan check passes |
-| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.908% (worst rail); 1.27% summed at 1.25 times, against 2% |
-| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 61.9% of the LEF limit (a Metal1 element 0.26 um wide on VSS) |
+| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.810% (VSS; VDD 0.734%); 1.14% summed at 1.25 times, against 2% |
+| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 48.6% of the LEF limit (VSS, Metal5 beside a TopMetal1 feed) |
 | DRC, LVS, antennas | none | lane 0, clean, 0; top 0 markers on the main decks, clean, 0 |
-| Clock-pin slew at typical | at most 150 ps | lane 50.6 ps, top 57.4 ps |
+| Clock-pin slew at typical | at most 150 ps | lane 50.6 ps, top 120.2 ps |
 | Global route overflow, top | 0 | 0 |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) |
 | BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught |
 | Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 |
-| Power at peak workload | (plan estimate 185 mW) | lane 39.95 mW, top 244.0 mW with the lanes |
+| Power at peak workload | (plan estimate 185 mW) | lane 39.95 mW, top 243.4 mW with the lanes |
+
+## Closing build: run M
+
+Run M is commit 2cd128c, built by `make signoff SIGNOFF_RECORD=--record` in
+the release clone, whose build folder kept every stage whose inputs had not
+changed in content: the lane from release 1.0, the top's synthesis and
+placement from commit 34e77fd and its clock tree from commit 20f0b24
+(`runs/rbs_top_closure.rst`, sections 13 to 16).
+
+| Level | Plain run | `--release` run |
+|---|---|---|
+| `rbs_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `rbs_top` | SIGNOFF OPEN (open: mutants; 29 checks passed) | SIGNOFF FAIL (failed: mutants; 30 checks passed) |
+
+Against release 1.0 it removes every open row but one:
+
+- top electrical: the global-route stage now repairs slew, load and fanout
+  once more after its hold and antenna repairs, with a design fanout limit
+  of 8 that also covers the lanes' outputs, and stops if the estimate keeps
+  a miss or misses timing;
+- top sdc: `hresetn` reaches the core side's crossing reset synchronizer
+  through a register on `hclk` (commit 9b2f23f, design review S7), so its
+  18.5 ns bound is gone;
+- the clock gates stay where global placement put them through the tree
+  step, since the tree builder had moved the configuration's held clock
+  gate 526 um from its tree (setup -0.629 ns in run L).
+
+The row still standing in `signoff/pending` is the mutant check: 25 of 30
+against a bar of 26, where three survivors need a faulty memory, which the
+kit's SRAM models never are, and two are argued unobservable at the ports
+(`runs/function.rst`).
+
+The project's flat timing check failed in the make run on the jtag inputs
+alone: its own choice of port reference took the TAP's TDO register, on the
+falling edge of `jtag_tck`, as the reference of `test_clk`. Commit daad239
+fixes that choice in the SDC's flat branch, which the flow and sign-off do
+not take, and flat timing of run M's database then passes in every mode.
+That commit changes the SDC, so a build from it runs the top again from
+synthesis; no such build was made.
 
 ## Release 1.0
 
@@ -76,8 +117,9 @@ The top is therefore not signed off. The clocks check failed only on a
 stale pending row of run K, under which nothing failed (worst clock pin
 57.4 ps against 150 ps); that row is gone, and a later `--only
 clocks,electrical` run on the same build passes clocks and leaves
-electrical open under its rows. These rows stand in
-`signoff/pending`, each with its best figure and cause:
+electrical open under its rows. At release 1.0 these rows stood in
+`signoff/pending`, each with its best figure and cause (run M removed all
+but the mutant row):
 
 - top electrical, slew: `u_map.u_memory.u_macro/A_WEN` at 0.713 ns and
   `g_lane[2].u_banks.g_bank[1].u_memory.u_macro/A_DIN[9]` at 0.699 ns
@@ -95,7 +137,7 @@ electrical open under its rows. These rows stand in
 
 The repair stage on the routed database (`flow/rbs_top/eco.tcl`) is in the
 flow, but its full reroute made timing worse on runs J, K and the release
-build, so it keeps nothing.
+build, so it kept nothing; in run M it found nothing to repair.
 
 ## Tools
 
