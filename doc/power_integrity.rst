@@ -316,3 +316,24 @@ that it named had not finished, it stops with ``power-report: top power
 The script also writes ``workload.rst`` and ``macro_access.rst``, which are
 not included here. Both count over the bench's power window, and their
 window, cycle counts and enable shares agree with sections 2.1 and 3.2.
+
+8 Closing build
+===============
+
+Run M, commit 2cd128c, is the closing build (closure record, sections 13
+to 16). Its ``make signoff`` ended with ``make power-report``, run again
+with the run names ``run M, commit 2cd128c`` and ``lane run M, commit
+2cd128c``. The tables and maps above stay those of the release build; run
+M's differ as follows.
+
+- Power at peak workload: 243.44 mW, of which the top's own cells draw
+  83.63 mW (SRAMs 42.84, clock 16.70, registers 13.18, other logic 10.92)
+  and each lane 39.95 mW, as in the release build.
+- Top drop: 0.734% on VDD and 0.810% (9.72 mV) on VSS. With the lane's,
+  at 1.25 times the workload's power: 1.048% on VDD and 1.143% on VSS
+  against 2%, which leaves 11.4 mV and 10.3 mV for the chip's grid.
+- Taps: 253.6 mA per rail at 1.25 times, up to 72.5 mA at one tap (VSS
+  N2, 34.5% of 70% of its LEF limit).
+- Current density at 1.25 times: the top's worst element is 48.6% of the
+  LEF limit (VSS, Metal5 beside the N2 tap at (2,215, 1,804) um), and the
+  worst Metal1 element 46.9%; the lane's worst is 26.6%, as before.
