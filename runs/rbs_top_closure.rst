@@ -537,12 +537,13 @@ Synthesized cells               21,587                  21,110
 =============================== ======================= =======================
 
 The two levels' drops summed at 1.25 times give (0.810% + 0.104%) x 1.25 =
-1.14%, within 2%. Setup is 0.39 ns below the release build's: the clock
-gates now stay where global placement put them, and two bank read gates of
-lanes 0 and 3 drive their trees from 345 to 363 um (cts log, FLW-0959). The
-worst clock pin, 120.2 ps on ``u_config.cfg_wdata[9]``, is under the
-limit, and the release build's 57.4 ps came with the gates beside their
-roots. Hold at the fast corner is +0.010 ns, met but thin.
+1.14%, within 2%. Setup is 0.39 ns below the release build's, and the
+worst clock pin, 120.2 ps on ``u_config.cfg_wdata[9]``, is under the limit
+but above the release build's 57.4 ps. The causes of both were not traced.
+With the clock gates held in place, the four bank read gates of lanes 0
+and 3 drive their trees from 341 to 363 um (clock tree log, FLW-0959),
+against 3 to 171 um for the other gates. Hold at the fast corner is
++0.010 ns, met but thin.
 
 The project's own checks on run M gave:
 
