@@ -86,7 +86,7 @@ signoff:
 	    > $(SIGNOFF_LOGS)/rbs_top_release.log 2>&1 & release=$$!; \
 	  $(MAKE) -k model-test reset-sim macro-reset; wait $$plain $$release; \
 	  cat $(SIGNOFF_LOGS)/rbs_top.log $(SIGNOFF_LOGS)/rbs_top_release.log
-	-$(MAKE) -k scan-sim bist-sim flat-timing current-density power-report
+	-$(MAKE) -k scan-sim bist-sim flat-timing edge-views current-density power-report
 
 clean:
 	rm -rf $(BUILD)/*

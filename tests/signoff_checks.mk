@@ -6,7 +6,7 @@ SIGNOFF_CHECKS_BUILD ?= build/checks2
 LANE_SIGNOFF_RUN     ?= build/signoff/rbs_lane
 TOP_SIGNOFF_RUN      ?= build/signoff/rbs_top
 
-.PHONY: flat-timing current-density
+.PHONY: flat-timing edge-views current-density
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -52,6 +52,35 @@ flat-timing-%:
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) \
 	  FLAT_REPORT=$(FLAT_BUILD)/$*.rpt \
 	  sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Lane edges: the top's views against flat timing
+# ----------------------------------------------------------------------------
+
+# The top's own sign-off reads the lane's Liberty views; flat timing reads
+# its netlist and parasitics. For every lane port, in every mode and at
+# both corners, the worst setup and hold slack through the port is found
+# both ways, and the two must agree within EDGE_TOLERANCE (ns).
+EDGE_LANE_VIEWS ?= build/rbs_lane/views
+EDGE_TOLERANCE  ?= 0.010
+EDGE_JOBS       ?= 4
+EDGE_BUILD      ?= $(SIGNOFF_CHECKS_BUILD)/edge_views
+EDGE_TABLES     := $(foreach session,$(FLAT_SESSIONS),$(session).views $(session).flat)
+
+edge-views:
+	@mkdir -p $(EDGE_BUILD)
+	@rm -f $(EDGE_BUILD)/*.txt $(EDGE_BUILD)/edge_views.rpt
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(EDGE_JOBS) $(addprefix edge-views-,$(EDGE_TABLES)) || true
+	@python3 tests/edge_views/edge_compare.py $(EDGE_TOLERANCE) $(EDGE_BUILD)/edge_views.rpt $(EDGE_BUILD) $(FLAT_SESSIONS)
+
+edge-views-%:
+	@session=$(basename $*); \
+	EDGE_KIND=$(subst .,,$(suffix $*)) EDGE_MODE=$$(echo $$session | cut -d_ -f1) EDGE_CORNER=$$(echo $$session | cut -d_ -f2) \
+	  EDGE_ROOT=$(FLAT_ROOT) EDGE_SDC='$(FLAT_SDC)' EDGE_LANES='$(FLAT_LANES)' \
+	  EDGE_TOP_NETLIST=$(FLAT_TOP_NETLIST) EDGE_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  EDGE_LANE_NETLIST=$(FLAT_LANE_NETLIST) EDGE_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) \
+	  EDGE_LANE_VIEWS=$(EDGE_LANE_VIEWS) EDGE_TABLE=$(EDGE_BUILD)/$*.txt \
+	  sta -no_init -no_splash -exit tests/edge_views/edge_paths.tcl > $(EDGE_BUILD)/$*.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Current density

@@ -165,8 +165,11 @@ calls it.
 `make signoff` builds both levels from a clean checkout to GDS and the
 hand-off views, runs `signoff` on each level twice, once plainly and once
 with `--release`, and then the project's own checks: `make model-test
-reset-sim macro-reset scan-sim bist-sim flat-timing current-density
-power-report`. The lane's sign-off runs beside the top's build, and the
+reset-sim macro-reset scan-sim bist-sim flat-timing edge-views
+current-density power-report`. `edge-views` compares, for every lane port
+in every mode and at both corners, the worst setup and hold slack that the
+top's own timing finds through the lane's views with the slack that flat
+timing finds, and fails on a difference over 10 ps. The lane's sign-off runs beside the top's build, and the
 top's runs start once the lane's have ended, because they read the lane's
 verdict. It takes about four hours on 15 cores, most of them in detailed
 routing and in the DRC decks. `make handoff` collects the database, GDS,
