@@ -113,12 +113,14 @@ against a fanout limit of 8, and the bound on ``hresetn`` of section 4.3
 and the mutant score stood open. The clocks check failed only on a pending
 row for a clock slew miss that no longer occurs.
 
-The closing build, run M at commit 2cd128c (closure record, sections 13 to
-16), removes all of these but the mutant score: the lane passes both of
-its sign-off runs again, and the top's plain run gives SIGNOFF OPEN with
-the mutant check alone open, its release run SIGNOFF FAIL on that check
-alone. ``make handoff`` wrote run M's views by the same target. The
-figures of run M that differ from those in these notes, from its sign-off
+Run M at commit 2cd128c (closure record, sections 13 to 16) removes all
+of these but the mutant score: the lane passes both of its sign-off runs
+again, and the top's plain run gives SIGNOFF OPEN with the mutant check
+alone open, its release run SIGNOFF FAIL on that check alone. The closing
+build, run N at commit 62a3a96 (sections 17 to 20), made every stage of
+both levels at that one commit and repeats run M's sign-off figures.
+``make handoff`` wrote run N's views by the same target. The figures of
+runs M and N that differ from those in these notes, from their sign-off
 runs, are:
 
 - top setup +0.103 ns (func, slow) and hold +0.010 ns (fast), in sign-off
@@ -136,8 +138,15 @@ runs, are:
   a register on ``hclk`` (section 4.3).
 
 Outline, pin order, taps and port budgets come from the same scripts and
-constraints in both builds; pin positions and layer use of run M were not
-compared with those given here.
+constraints in both builds; pin positions and layer use of runs M and N
+were not compared with those given here.
+
+The top's own timing reads the lane's views, which differ from flat timing
+by up to 17.4 ps at the fast corner and 40.8 ps at the slow one on the
+lane's edge ports in run N, and by more on ``core_rst_n`` recovery in
+shift (closure record, section 19). Timing of a chip that places the lanes
+through these views should keep that much margin at the lane edges, or
+time the lanes flat.
 
 2 Pins
 ======

@@ -320,11 +320,13 @@ window, cycle counts and enable shares agree with sections 2.1 and 3.2.
 8 Closing build
 ===============
 
-Run M, commit 2cd128c, is the closing build (closure record, sections 13
-to 16). Its ``make signoff`` ended with ``make power-report``, run again
-with the run names ``run M, commit 2cd128c`` and ``lane run M, commit
-2cd128c``. The tables and maps above stay those of the release build; run
-M's differ as follows.
+Run N, commit 62a3a96, is the closing build (closure record, sections 17
+to 20), with every stage of both levels made at that commit. Its ``make
+signoff`` ended with ``make power-report``, whose tables gave every figure
+below again, as run M's (commit 2cd128c, sections 13 to 16) had, where
+that run's report was made with the run names ``run M, commit 2cd128c``
+and ``lane run M, commit 2cd128c``. The tables and maps above stay those
+of the release build; runs M and N differ from them as follows.
 
 - Power at peak workload: 243.44 mW, of which the top's own cells draw
   83.63 mW (SRAMs 42.84, clock 16.70, registers 13.18, other logic 10.92)

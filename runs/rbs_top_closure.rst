@@ -12,7 +12,9 @@ This record gives the cause found for each, the fix, and the runs that
 judged it. Run H was built at commit 2d52ec7 and judged at the commits
 that followed it, run K was the last build before the release, the release
 build of commit 823f7d2 is release 1.0 (sections 10 and 11), run M at
-commit 2cd128c is the closing build (sections 13 to 16), and the repair
+commit 2cd128c is sections 13 to 16, run N at commit 62a3a96 is the
+closing build, every stage of both levels made at one commit (sections 17
+to 20), and the repair
 stage was first tried on run E's routed database. Every run used 8 threads from
 synthesis to GDS.
 
@@ -588,3 +590,154 @@ into SRAM data pins. Across a lane edge the worst flat hold path is
 bank's ``a_write_data[22]``); the same path was not compared one by one
 with the top's own run, so the views' difference on it is not measured
 here, and the lane's hold margin at its edge pins was not changed.
+
+17 Run N
+========
+
+Run N is commit 62a3a96, built by ``make signoff SIGNOFF_RECORD=--record``
+in a fresh clone whose build folder began empty, so that every stage of
+both levels, from the lane's synthesis to the top's GDS, was made at that
+one commit. Against run M's commit it carries the flat branch of the
+port reference (daad239), which changed the SDC's content and so ran the
+top again from synthesis, the records, and the ``edge-views`` check
+(section 19). Every run used 8 threads.
+
+============================ ============== ==============
+Stage                        Lane           Top
+============================ ============== ==============
+Synthesis (Yosys)            1 min 6 s      2 min 2 s
+Global placement             4 min 21 s     8 min 34 s
+Clock tree                   56 s           4 min 18 s
+Global route                 3 min 8 s      7 min 53 s
+Detailed route               20 min 57 s    21 min 16 s
+Final report                 1 min 40 s     4 min 33 s
+============================ ============== ==============
+
+The top's flow gave run M's figures at every stage: +0.13 ns setup and
++0.09 ns hold after the clock tree, 0 slew, 0 load and 8 fanout
+violations before the global-route stage's last repair and none after it,
+716 antenna diodes on the nets across the lane edges, an estimate of
++0.296 ns setup and +0.101 ns hold with no overflow, 0 detailed-route
+violations after one antenna round (21 diodes), and a repair stage that
+found +0.103 ns setup and +0.010 ns hold on its own extraction and
+nothing to repair.
+
+18 Sign-off of run N
+====================
+
+The lane's runs went beside the top's build, the top's after them, and
+the project's checks last, all in the same make run.
+
+.. code-block:: text
+
+   SIGNOFF PASS rbs_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   (--release)  SIGNOFF PASS rbs_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed, 1070 s
+   SIGNOFF OPEN rbs_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record
+   (--release)  SIGNOFF FAIL rbs_top (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+Every other check passed, drc (main decks) and lvs included. The figures
+are run M's to the digits that sign-off prints: lane setup +0.235 ns and
+hold +0.020 ns, IR drop 0.104%, 39.95 mW, 23,474 placed cells; top setup
++0.103 ns (func, slow), hold +0.010 ns (fast, func and shift), worst
+clock pin 120.2 ps at typical, IR drop 0.810% (VSS), 243.44 mW at peak
+workload, standard-cell area 424,258 um2, 21,110 synthesized cells and
+95,020 cells over all levels. ``--record`` wrote the same rows to
+``runs/signoff.csv`` as run M.
+
+The project's own checks on run N's build, in the same make run:
+
+- model tests, the reset simulation of both levels and the macro reset
+  check: pass;
+- scan shift: pass, 20 top chains (up to 685 flops, 749 shift cycles) and
+  the lane's 4 (up to 612 flops);
+- BIST through the TAP on the final netlist: all 17 macros pass, and the
+  planted stuck bit shows as fail bit 8 alone;
+- flat timing: **pass** in all six sessions, setup +0.103 ns (func,
+  slow), +0.273 ns (mbist, slow), +0.532 ns (shift, slow), hold
+  +0.079 ns at the slow corner and +0.010 ns at the fast one;
+- current density at 1.25 times the peak workload current: pass, top
+  worst 48.6% of the LEF limit (VSS, the TopMetal1 feed at (2,215,
+  1,804) um), lane worst 26.6%;
+- lane edges against the views: **fail**, section 19.
+
+19 Lane edges: views against flat timing
+========================================
+
+The ``edge-views`` check times the worst setup and hold slack through
+every lane port, in each mode and corner, once as the top's own run does,
+on the lane's Liberty views, and once flat, on the lanes' netlist and
+parasitics, and fails on a difference over 10 ps or on a port that one
+side times and the other does not. It was seen to fail on missing tables
+before it was first run on a build. On run N it fails in every session
+(``make edge-views`` report, differences as views minus flat, in ns):
+
+.. code-block:: text
+
+   session      ports setup kinder setup harsher hold kinder hold harsher  over worst flat hold
+   func_slow      616      +0.0360       -0.0408     +0.0370      -0.0371  1232          0.1852
+   func_fast      616      +0.0174       -0.0172     +0.0155      -0.0174   853          0.0538
+   shift_slow     616      +1.3990       -0.0407     +0.0369      -0.0371  1228          0.1852
+   shift_fast     616      +0.6320       -0.0172     +0.0155      -0.0174   854          0.0538
+   mbist_slow     612      +0.0360       -0.0408     +0.0370      -0.0371  1216          0.1852
+   mbist_fast     612      +0.0174       -0.0172     +0.0155      -0.0174   841          0.0538
+
+Three causes were found.
+
+- **The lane's clock pin.** Inputs come out kinder in setup and harsher
+  in hold in the views, and outputs the reverse, by about 10 ps at fast
+  and 20 ps at slow: the lanes' clock arrives later through the views. The
+  view's ``core_clk`` capacitance is the whole of the lane's port net
+  lumped, 0.1143 pF at fast and 0.1305 pF at slow (77 fF of wire and the
+  inputs of two ``sg13g2_buf_16``). The wire from the port to the lane's
+  first clock buffer is resistive (about 0.39 kOhm, 42.6 ps of wire delay,
+  84 ps of slew at that buffer), and flat timing reduces it: the top's
+  driver, a ``sg13g2_buf_16``, sees an effective capacitance of 44.0 fF at
+  fast and 73.4 fF at slow, and the lumped load makes it 8.8 ps slower at
+  fast (0.7191 against 0.7103 ns). These figures were read on run M's
+  database, whose timing run N repeats. A probe there, on copies of the
+  views whose ``core_clk`` capacitance was set to those effective values,
+  brought func fast to +11.9 / -10.4 ps (60 port checks over 10 ps) and
+  func slow to +17.7 / -16.8 ps (225 over), and the worst hold across a
+  lane edge to 0.0505 ns in the views against 0.0538 ns flat. It does not
+  reach 10 ps, because the effective capacitance depends on the top's
+  driver and wire, which differ between the four lanes while one view
+  serves all four; the largest differences left were on lane 1's
+  outputs. The views were not changed. A buffer at the lane's clock pin,
+  so that the pin is one buffer input and the resistive wire lies inside
+  the view's latency, removes this part; it changes the lane's layout and
+  adds the buffer's delay to the lane's insertion delay, which the top's
+  clock tree balances from the views, and it was not made.
+- **Test-mode reset.** In shift, ``core_rst_n`` recovery is 0.63 ns
+  (fast) and 1.40 ns (slow) kinder in the views: they are measured in
+  mode func, and in shift the reset reaches the lane's registers through
+  the test-mode reset path, which the func view has no arc for. Flat
+  timing checks that path and meets it.
+- **Case analysis inside the lane.** In mbist, ``frame_go`` of each lane
+  is timed in the views only. With the BIST mode held at 1 the lane's
+  ``in_ready`` register loads a constant (``rbs_lane_input.sv``), so flat
+  timing has no path from ``frame_go``, while the func view's arc checks
+  it; the views are the more pessimistic here.
+
+The worst hold across a lane edge is +0.0538 ns flat at the fast corner
+(``g_lane[0].u_lane`` ``out_i[6]`` into the bank's ``a_write_data[22]``),
+0.0639 ns through the views, and +0.1852 ns at slow. The largest hold
+difference that remains, 17.4 ps at fast and 37.1 ps at slow, lies within
+that margin, so flat timing meets hold with the views' difference covered;
+the top's own sign-off is still up to 17.4 ps optimistic on some edge
+checks at fast, which is why flat timing stays a check of its own.
+
+20 Failed and unchecked in run N
+================================
+
+Run N's top is not signed off: the mutant check catches 25 of 30 against a
+bar of 26, as in every run since the release, for the reasons in the
+function record and the pending list. The project's ``edge-views`` check
+fails (section 19): the top's own timing and flat timing do not agree
+within 10 ps across the lane edges, and the views were not changed. Hold at
+the fast corner is +0.010 ns in sign-off and in flat timing, on top paths
+into SRAM data pins, met but thin. The causes of run M's setup (+0.103 ns
+against the release build's +0.490 ns) and worst clock pin (120.2 ps
+against 57.4 ps), which run N repeats, were not traced. The GDS of run N
+differs from run M's in its bytes, so no result on run M's GDS is carried
+to it.

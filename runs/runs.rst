@@ -48,6 +48,9 @@ top_grt_L       34e77fd rbs_top   global route -0.234   --      +0.100   0     -
 top_eco_L       34e77fd rbs_top   repair stage -0.629   -9.736  +0.023   --    --           --
 top_grt_M       2cd128c rbs_top   global route +0.296   --      +0.101   0     --           --
 top_route_M     2cd128c rbs_top   sign-off     +0.103   0.000   +0.010   0     0            424,258
+lane_signoff_N  62a3a96 rbs_lane  sign-off     +0.235   0.000   +0.020   0     0            378,985
+top_grt_N       62a3a96 rbs_top   global route +0.296   --      +0.101   0     --           --
+top_route_N     62a3a96 rbs_top   sign-off     +0.103   0.000   +0.010   0     0            424,258
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -60,6 +63,8 @@ corner.
 The ``top_eco_L`` row is the repair stage's extraction of run L's routed
 top before the repair, which was stopped; run L was not judged by
 sign-off. Run M's global-route row is the same at 20f0b24 and at 2cd128c.
+Run N's rows come from one build in which every stage of both levels was
+made at commit 62a3a96 (closure record, sections 17 to 20).
 The ``top_eco_rel`` row is the repair stage's full reroute within the
 release build, which was not kept; its targeted form, tried on a copy of the
 same routed database, stopped in detailed routing and gave no figure.

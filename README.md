@@ -13,8 +13,9 @@ instances in all.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. The closing build, run M (commit
-2cd128c), was built and judged by `make signoff`. The lane gives SIGNOFF
+The design is **not signed off**. The closing build, run N (commit
+62a3a96), was built from an empty build folder, every stage of both levels
+at that one commit, and judged by `make signoff`. The lane gives SIGNOFF
 PASS in its plain and its release run. The top is routed to GDS with no
 DRC, LVS or antenna violation, meets setup, hold, slew, load, fanout and
 clock-slew limits in every mode and corner, and passes every sign-off check
@@ -37,15 +38,18 @@ after 130 minutes, so the extra rules are not checked on the top.
 
 ## Targets and results
 
-The targets are the specification's. Every figure below is from run M,
-commit 2cd128c, and its sign-off runs (`runs/rbs_top_closure.rst` sections
-13 to 16), and from the project's own checks on the same build.
+The targets are the specification's, but for the lane-edge row, which is
+the project's own check. Every figure below is from run N,
+commit 62a3a96, and its sign-off runs (`runs/rbs_top_closure.rst` sections
+17 to 20), and from the project's own checks on the same build, all in one
+`make signoff` run.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Core clock, lane | 8.51 ns | setup +0.235 ns, hold +0.020 ns, every mode and corner |
 | Core clock, top | 8.51 ns | setup +0.103 ns, hold +0.010 ns, every mode and corner |
-| Core clock, flat across the hierarchy | 8.51 ns | setup +0.103 ns, hold +0.010 ns (fast), every mode, with the port reference of commit daad239; failed in the make run on the jtag inputs (closure record, section 15) |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.103 ns, hold +0.010 ns (fast), every mode |
+| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | **not met**: up to 17.4 ps at fast and 40.8 ps at slow, and core_rst_n recovery in shift up to 1.40 ns kinder in the views (closure record, section 19); worst flat hold across an edge +0.054 ns covers it |
 | Lane latency, port to port | at most 13 cycles | 8 cycles (lane bench `workload`) |
 | Latency spread over slots | 0 | 0 |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
@@ -64,20 +68,22 @@ commit 2cd128c, and its sign-off runs (`runs/rbs_top_closure.rst` sections
 | Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 |
 | Power at peak workload | (plan estimate 185 mW) | lane 39.95 mW, top 243.4 mW with the lanes |
 
-## Closing build: run M
+## Closing build: run N
 
-Run M is commit 2cd128c, built by `make signoff SIGNOFF_RECORD=--record` in
-the release clone, whose build folder kept every stage whose inputs had not
-changed in content: the lane from release 1.0, the top's synthesis and
-placement from commit 34e77fd and its clock tree from commit 20f0b24
-(`runs/rbs_top_closure.rst`, sections 13 to 16).
+Run N is commit 62a3a96, built by `make signoff SIGNOFF_RECORD=--record` in
+a fresh clone whose build folder began empty, so that both levels, from the
+lane's synthesis to the top's GDS, and both levels' sign-off runs and the
+project's checks, come from that one commit (`runs/rbs_top_closure.rst`,
+sections 17 to 20). It repeats run M (commit 2cd128c, sections 13 to 16)
+figure for figure, and runs the top from synthesis with the SDC of commit
+daad239.
 
 | Level | Plain run | `--release` run |
 |---|---|---|
 | `rbs_lane` | SIGNOFF PASS | SIGNOFF PASS |
-| `rbs_top` | SIGNOFF OPEN (open: mutants; 29 checks passed) | SIGNOFF FAIL (failed: mutants; 30 checks passed) |
+| `rbs_top` | SIGNOFF OPEN (open: mutants; 28 checks passed) | SIGNOFF FAIL (failed: mutants; 29 checks passed) |
 
-Against release 1.0 it removes every open row but one:
+Against release 1.0, run M removed every open row but one:
 
 - top electrical: the global-route stage now repairs slew, load and fanout
   once more after its hold and antenna repairs, with a design fanout limit
@@ -95,13 +101,16 @@ against a bar of 26, where three survivors need a faulty memory, which the
 kit's SRAM models never are, and two are argued unobservable at the ports
 (`runs/function.rst`).
 
-The project's flat timing check failed in the make run on the jtag inputs
-alone: its own choice of port reference took the TAP's TDO register, on the
-falling edge of `jtag_tck`, as the reference of `test_clk`. Commit daad239
-fixes that choice in the SDC's flat branch, which the flow and sign-off do
-not take, and flat timing of run M's database then passes in every mode.
-That commit changes the SDC, so a build from it runs the top again from
-synthesis; no such build was made.
+Of the project's own checks, all pass on run N but `edge-views`: model
+tests, reset simulations, macro reset, scan shift, BIST on the final
+netlist, flat timing in every mode and corner, and current density. The
+top's own timing through the lane views differs from flat timing by more
+than 10 ps on many edge ports, for three causes given in the closure
+record, section 19: the view's clock pin lumps a resistive net, the func
+view has no arc for the test-mode reset path, and the views time a BIST-mode
+path that case analysis removes inside the lane. The views were not
+changed; flat timing, which meets hold across every lane edge with
++0.054 ns at the fast corner, stays the check that covers the difference.
 
 ## Release 1.0
 
@@ -137,7 +146,7 @@ but the mutant row):
 
 The repair stage on the routed database (`flow/rbs_top/eco.tcl`) is in the
 flow, but its full reroute made timing worse on runs J, K and the release
-build, so it kept nothing; in run M it found nothing to repair.
+build, so it kept nothing; in runs M and N it found nothing to repair.
 
 ## Tools
 
