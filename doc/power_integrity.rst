@@ -27,10 +27,10 @@ drops add, so the specification's limit of 2% at 1.25 times peak-workload
 power (1.6% at the workload's own power) is shared as 0.5% for the lane and
 1.1% for the top (Rebanding switch specification, section 7.2).
 
-Every figure below is from the release build of commit 823f7d2, which
-``make signoff`` built and judged in a clean checkout. "Lane release build,
-commit 823f7d2" is the lane's whole sign-off run in that build and "release
-build, commit 823f7d2" is the top's. In the top's run each lane counts with
+Every figure below is from run N, commit 62a3a96, the closing build, which
+``make signoff`` built from an empty build folder and judged in a fresh
+clone. "Lane run N, commit 62a3a96" is the lane's whole sign-off run in
+that build and "run N, commit 62a3a96" is the top's. In the top's run each lane counts with
 the power of the lane's own run (``each rbs_lane counts with the 39.95 mW
 of its own run``). The power and ir checks pass at both levels. The power,
 IR and current figures are at the corner and mode of the ir check, typical
@@ -73,7 +73,7 @@ The specification's peak workload has four terms. Each is compared with the
 window of both levels' runs in the following table.
 
 ================================ ================================== ================================== =======
-Term                             Lane release build, commit 823f7d2 Release build, commit 823f7d2      Verdict
+Term                             Lane run N, commit 62a3a96         Run N, commit 62a3a96              Verdict
 ================================ ================================== ================================== =======
 All beams full                   ``in_valid`` high in 100% of the   ``in{b}_valid`` high in 100% of    met
                                  window                             the window on every beam
@@ -111,7 +111,7 @@ registers and other logic follow the power check's own grouping.
 .. include:: power/power_groups.rst
 
 The plan estimated the peak workload at about 185 mW (four lanes of 31 mW
-and a top of 60 mW, which sum to 184 mW). The release build gives 244.0 mW
+and a top of 60 mW, which sum to 184 mW). Run N gives 243.4 mW
 in the window. Plan and build are compared part by part in the following
 table (mW).
 
@@ -123,20 +123,20 @@ Lane SRAMs, 4 lanes         44.0     36.2     coefficient SRAM 5.92 and sine SRA
 Rest of the lanes           80.0     123.6    clock 40.7, registers 49.8, other
                                               logic 33.0
 Banks                       40.0     39.3     4.80 to 5.03 a bank
-Slot map and rest of top    20.0     44.9     slot map 3.5, clock 17.0, registers
-                                              13.3, other logic 11.1
-Block                       184.0    244.0
+Slot map and rest of top    20.0     44.3     slot map 3.5, clock 16.7, registers
+                                              13.2, other logic 10.9
+Block                       184.0    243.4
 =========================== ======== ======== ==========================================
 
 The SRAMs come close to the plan, at 79.1 mW against 84 mW, and the lane
 SRAMs draw 1.9 mW a lane less than planned. The excess lies in the logic,
-which draws 164.9 mW against 100 mW planned. The clock networks alone take
-57.7 mW of it. Each lane's tree draws 10.2 mW, 9.9 mW of it in 648
-``sg13g2_buf_16`` buffers, and the top's 17.0 mW, 16.7 mW of it in 754
+which draws 164.4 mW against 100 mW planned. The clock networks alone take
+57.4 mW of it. Each lane's tree draws 10.2 mW, 9.9 mW of it in 648
+``sg13g2_buf_16`` buffers, and the top's 16.7 mW, 16.3 mW of it in 789
 ``sg13g2_buf_16``. The trees switch in every cycle whatever the traffic,
 and the plan did not count them apart from the registers. The registers and
 other logic of a lane draw 20.7 mW, about the 20 mW planned for all of its
-logic, and those of the top 24.3 mW.
+logic, and those of the top 24.1 mW.
 
 3.2 Power of each SRAM
 ----------------------
@@ -168,7 +168,7 @@ each level and rail is given in the following table.
 .. include:: power/ir_levels.rst
 
 At 1.25 times the power the lane reaches 0.130% against its 0.625%, and the
-top 1.135% on VSS against its 1.375%.
+top 1.013% on VSS against its 1.375%.
 
 4.2 Drop of both levels
 -----------------------
@@ -179,8 +179,8 @@ chip's own grid between its ring and the taps.
 
 .. include:: power/ir_sum.rst
 
-Both rails meet the specification's 2%, with VSS the closer at 1.265%,
-which leaves 8.8 mV for the chip's grid.
+Both rails meet the specification's 2%, with VSS the closer at 1.143%,
+which leaves 10.3 mV for the chip's grid.
 
 4.3 Voltage maps
 ----------------
@@ -193,10 +193,11 @@ one point each.
 
 The drop rises from the north taps towards the corridor between the lanes
 and the banks, where the lanes' current and the banks' current meet. The
-worst points of both rails lie in that corridor, on VDD above lane 2 at
-(2930, 1032) um (9.44 mV) and on VSS above lane 1 at (1569, 1028) um
-(10.90 mV). The port band along the south edge, which is fed down the lane
-straps, reaches 7.2 mV on both rails.
+worst points of both rails lie in that corridor above lane 2, on VDD at
+(2833, 1024) um (8.81 mV) and on VSS at (2754, 1028) um (9.72 mV). In the
+release build the port band along the south edge, which is fed down the
+lane straps, reached 7.2 mV on both rails; that figure was not read again
+on run N.
 
 5 Supply currents
 =================
@@ -209,18 +210,18 @@ current file, as the current-density check finds it, at 1.25 times the
 workload current. The taps are given in the following table, against 70% of
 the LEF limit of the landing's own width and the plan's landing of at least
 6 um for up to 50 mA (Rebanding switch specification, section 7.3). Each
-rail's five taps together carry the block's whole current, 254.2 mA at
+rail's five taps together carry the block's whole current, 253.6 mA at
 1.25 times, against the 195 mA per rail of the plan.
 
 .. include:: power/taps.rst
 
 The middle north taps carry 28% of each rail, as planned. The three north
-taps of each rail carry 54 to 72 mA, above the plan's 50 mA, which came
+taps of each rail carry 54 to 73 mA, above the plan's 50 mA, which came
 from the 185 mW estimate. Each landing is 20 um wide on TopMetal1 or 10 um
-on TopMetal2, far above the planned 6 um, so the most loaded tap uses 36.3%
+on TopMetal2, far above the planned 6 um, so the most loaded tap uses 36.2%
 of the current that its landing carries at 70% of the LEF limit. The worst
 element within 100 um of the VSS middle tap is a Metal5 strap of the slot
-map's grid at 48.5% of its limit.
+map's grid at 48.6% of its limit.
 
 5.2 Lane pin straps
 -------------------
@@ -254,7 +255,7 @@ on every pin.
 .. include:: power/macro_pins.rst
 
 No bank pin exceeds 5.8% of its limit. The slot map's VSS pin reaches
-24.1% on its Metal4 shape at x = 2,211 um, below the VSS middle tap.
+24.2% on its Metal4 shape at x = 2,211 um, below the VSS middle tap.
 
 6 Current density
 =================
@@ -268,13 +269,14 @@ following table.
 
 Both levels meet the specification's current-density limit, with no
 element at or above 70%. The top's worst element is a Metal1 piece of VSS,
-0.26 um wide, at (2993.8, 1028.7) to (2994.0, 1028.2) um, which carries
-0.161 mA at 1.25 times the workload current, 61.9% of its LEF limit. It
-lies in the corridor between lane 2 and its bank pair, beside the VSS pin
-of the tie cell ``g_lane[2].u_banks.g_bank[0].u_memory.u_macro_2196``,
-64 um east of the worst VDD drop of section 4.3. The worst element of every
-other layer and via of the top is at or below 48.5% (Metal5, at the VSS
-middle tap), and that of every TopMetal layer and via at or below 24.1%.
+0.26 um wide, at (2066.0, 1293.3) to (2066.1, 1292.8) um, which carries
+0.122 mA at 1.25 times the workload current, 46.9% of its LEF limit. It
+lies among logic cells 48 um east of lane 1's bank pair, level with the gap
+between its two banks, beside the VSS pins of ``_36272_``
+(``sg13g2_a21oi_1``) and its neighbours in that row. The worst element of
+every other layer and via of the top is at or below 48.6% (Metal5, at the
+VSS middle tap), and that of every TopMetal layer and via at or below
+24.2%.
 The lane's worst element, a Metal1 piece of VSS, is at 26.6%.
 
 7 Regeneration
@@ -285,15 +287,15 @@ The tables and maps in ``doc/power`` are generated by
 ``tests/power_report/geometry.tcl`` first writes the outline, pins, SRAMs
 and lane straps of each database, and the project's current-density check
 is run again on each level. The figures above were made from the sign-off
-folders of the release build with the following command, in which
-``CHECKOUT`` is the clean checkout of commit 823f7d2.
+folders of run N with the following command, in which ``CHECKOUT`` is the
+fresh clone of commit 62a3a96 in which run N was built.
 
 .. code-block:: text
 
    make -j 2 power-report SIGNOFF_TOP=$CHECKOUT/build/signoff/rbs_top \
-     SIGNOFF_LANE=$CHECKOUT/build/signoff/rbs_lane POWER_BUILD=build/power_report_rel \
-     POWER_TOP_RUN='release build, commit 823f7d2' \
-     POWER_LANE_RUN='lane release build, commit 823f7d2'
+     SIGNOFF_LANE=$CHECKOUT/build/signoff/rbs_lane POWER_BUILD=build/power_report_N \
+     POWER_TOP_RUN='run N, commit 62a3a96' \
+     POWER_LANE_RUN='lane run N, commit 62a3a96'
 
 The ``make signoff`` of that checkout ends with the same step under the
 default run names, and its tables and maps agree with these apart from the
@@ -317,25 +319,26 @@ The script also writes ``workload.rst`` and ``macro_access.rst``, which are
 not included here. Both count over the bench's power window, and their
 window, cycle counts and enable shares agree with sections 2.1 and 3.2.
 
-8 Closing build
-===============
+8 Closing build and release build
+=================================
 
 Run N, commit 62a3a96, is the closing build (closure record, sections 17
-to 20), with every stage of both levels made at that commit. Its ``make
-signoff`` ended with ``make power-report``, whose tables gave every figure
-below again, as run M's (commit 2cd128c, sections 13 to 16) had, where
-that run's report was made with the run names ``run M, commit 2cd128c``
-and ``lane run M, commit 2cd128c``. The tables and maps above stay those
-of the release build; runs M and N differ from them as follows.
+to 20), with every stage of both levels made at that commit, and the tables
+and maps above are its own. Run M (commit 2cd128c, sections 13 to 16) gave
+the same figures, from a report made with the run names ``run M, commit
+2cd128c`` and ``lane run M, commit 2cd128c``. The release build of commit
+823f7d2 (release 1.0) differs from them at the top alone; the lane's
+figures are the same in all three.
 
-- Power at peak workload: 243.44 mW, of which the top's own cells draw
-  83.63 mW (SRAMs 42.84, clock 16.70, registers 13.18, other logic 10.92)
-  and each lane 39.95 mW, as in the release build.
-- Top drop: 0.734% on VDD and 0.810% (9.72 mV) on VSS. With the lane's,
-  at 1.25 times the workload's power: 1.048% on VDD and 1.143% on VSS
-  against 2%, which leaves 11.4 mV and 10.3 mV for the chip's grid.
-- Taps: 253.6 mA per rail at 1.25 times, up to 72.5 mA at one tap (VSS
-  N2, 34.5% of 70% of its LEF limit).
-- Current density at 1.25 times: the top's worst element is 48.6% of the
-  LEF limit (VSS, Metal5 beside the N2 tap at (2,215, 1,804) um), and the
-  worst Metal1 element 46.9%; the lane's worst is 26.6%, as before.
+- Power at peak workload: 244.00 mW in the release build, of which the
+  top's own cells drew 84.19 mW (SRAMs 42.84, clock 17.01, registers
+  13.28, other logic 11.07), against 243.44 mW and 83.63 mW in run N.
+- Top drop: 0.787% (9.44 mV) on VDD and 0.908% (10.90 mV) on VSS in the
+  release build, against 0.734% and 0.810% in run N. With the lane's, at
+  1.25 times the workload's power: 1.114% on VDD and 1.265% on VSS, which
+  left 10.6 mV and 8.8 mV for the chip's grid.
+- Taps: 254.2 mA per rail at 1.25 times, up to 72.4 mA at one tap (VSS N2,
+  34.5% of 70% of its LEF limit).
+- Current density at 1.25 times: the top's worst element was 61.9% of the
+  LEF limit, a Metal1 piece of VSS in the corridor between lane 2 and its
+  bank pair, and Metal5 beside the VSS middle tap 48.5%.
