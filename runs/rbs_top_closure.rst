@@ -661,6 +661,13 @@ The project's own checks on run N's build, in the same make run:
   1,804) um), lane worst 26.6%;
 - lane edges against the views: **fail**, section 19.
 
+``make lane-check top-check`` was then run on the same build's placed
+databases: both floorplan checks pass, the lane at 53.12% utilization
+(53 +- 1) and the top with channels of 30.00 um between the lanes (at most
+30) and every pin on its side. The scan balance checks pass too: the
+lane's four chains of 611 and 612 flops, and the top's own chains 16 to 18
+on ``core_clk`` of 684 and 685 flops (chain 19, on ``hclk``, holds 174).
+
 19 Lane edges: views against flat timing
 ========================================
 
