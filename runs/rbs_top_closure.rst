@@ -743,8 +743,31 @@ function record and the pending list. The project's ``edge-views`` check
 fails (section 19): the top's own timing and flat timing do not agree
 within 10 ps across the lane edges, and the views were not changed. Hold at
 the fast corner is +0.010 ns in sign-off and in flat timing, on top paths
-into SRAM data pins, met but thin. The causes of run M's setup (+0.103 ns
-against the release build's +0.490 ns) and worst clock pin (120.2 ps
-against 57.4 ps), which run N repeats, were not traced. The GDS of run N
+into SRAM data pins, met but thin. The GDS of run N
 differs from run M's in its bytes, so no result on run M's GDS is carried
 to it.
+
+The setup and clock-slew figures that run M left untraced were read on run
+N's sign-off files:
+
+- The worst setup path, +0.103 ns in func at the slow corner, runs from
+  ``u_config.address[1]``, on the configuration's held clock, to
+  ``u_crossing.response_read_data[2]``: the register read-back through
+  the address decode and read multiplexer into the crossing's response
+  register. It is met, so the repair left its weak drivers on long nets:
+  ``_31184_`` (``sg13g2_nand3_1``) drives 109 fF with a 1.48 ns slew and
+  1.34 ns of delay, ``_31187_`` (``sg13g2_or3_2``) 338 fF in 0.97 ns, and
+  ``_31245_`` (``sg13g2_o21ai_1``) 60 fF in 1.09 ns. The launch clock
+  arrives at 3.58 ns through the held clock's gate and four tree levels.
+  The release build's worst path was a different one, which was not
+  compared.
+- The worst clock pin, 120.2 ps at typical on
+  ``u_config.cfg_wdata[9]``, hangs on the held clock's leaf net
+  ``clknet_3_5_0_u_config.held_clk``, whose driver at (2,748, 1,546) um also
+  feeds a sink buffer at (2,472, 1,622) um and the tree's dummy load
+  ``clkload80`` (``sg13g2_buf_1``) at (2,746, 1,021) um, 525 um south in
+  the corridor above lane 2. Its other four registers see 45 to 67 ps. The
+  held gate stays where global placement put it (run M's change), at
+  (2,847, 1,554) um, and its tree reaches registers and sink buffers down
+  to y = 998 um. Keeping the dummy loads beside their driver would remove
+  the long leaf; it was not tried.
