@@ -766,7 +766,7 @@ N's sign-off files:
   ``clknet_3_5_0_u_config.held_clk``, whose driver at (2,748, 1,546) um also
   feeds a sink buffer at (2,472, 1,622) um and the tree's dummy load
   ``clkload80`` (``sg13g2_buf_1``) at (2,746, 1,021) um, 525 um south in
-  the corridor above lane 2. Its other four registers see 45 to 67 ps. The
+  the corridor above lane 2. Its other three registers see 67 ps. The
   held gate stays where global placement put it (run M's change), at
   (2,847, 1,554) um, and its tree reaches registers and sink buffers down
   to y = 998 um. Keeping the dummy loads beside their driver would remove
