@@ -22,7 +22,10 @@ clock-slew limits in every mode and corner, and passes every sign-off check
 but one: its plain run gives SIGNOFF OPEN with the mutant check alone open
 (25 of 30 caught against a bar of 26), and its release run gives SIGNOFF
 FAIL on that check alone. Both benches pass with one output sample per beam
-per cycle. Release 1.0 (commit 823f7d2) is kept below for its record.
+per cycle. Of the project's own checks on that build, all pass but
+`edge-views`: the top's timing through the lane's views and flat timing
+differ by up to 17.4 ps at the fast corner and 40.8 ps at the slow one
+across the lane edges, against 10 ps. Release 1.0 (commit 823f7d2) is kept below for its record.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message and
