@@ -743,7 +743,17 @@ function record and the pending list. The project's ``edge-views`` check
 fails (section 19): the top's own timing and flat timing do not agree
 within 10 ps across the lane edges, and the views were not changed. Hold at
 the fast corner is +0.010 ns in sign-off and in flat timing, on top paths
-into SRAM data pins, met but thin. The GDS of run N
+into SRAM data pins, met but thin.
+
+The kit's extra rules were run once on run N's GDS, in a sign-off run of
+their own (a copy of the top's configuration with ``extra_rules = true``,
+``--only drc``, 2 jobs at low priority, beside the make run's last checks
+and then alone). The wells, front-end and back-end decks ended with 0
+markers, as in the plain run. The extra deck, which the kit runs flat on
+one thread over the whole die, had not ended after 158 minutes (from 12:14
+to 14:52 UTC, 5.8 GB resident) and was stopped to land this record, so
+the top still has no verdict on the extra rules, and its decks stay as a
+release of over 10,000 cells runs them. The GDS of run N
 differs from run M's in its bytes, so no result on run M's GDS is carried
 to it.
 

@@ -37,7 +37,10 @@ the core side's crossing reset synchronizer).
 The top's DRC runs the kit's main rule decks only, as a release run of a
 design over 10,000 cells does (`[decks] extra_rules = false` in
 `signoff/rbs_top.toml`). Two of the extra decks had not finished on the top
-after 130 minutes, so the extra rules are not checked on the top.
+after 130 minutes, and on the closing build's GDS, run alone, the kit's
+extra deck had not finished after 158 minutes (`runs/rbs_top_closure.rst`,
+section 20), so the extra rules are not checked on the top. The lane's
+plain sign-off runs them and passes.
 
 ## Targets and results
 
