@@ -13,8 +13,8 @@ The plan was reviewed before design work against the requirements alone.
 Each finding was shown with a failing case worked through the plan, and the
 plan or the Rebanding switch interface was changed as stated. Findings R1 to
 R10 come from the first review, S1 to S5 from a second set of cases, S6
-from the reset constraints of the first full pass, and S7 from the sign-off
-``sdc`` check of release 1.0.
+from the reset constraints of the first full pass, S7 from the sign-off
+``sdc`` check of release 1.0, and S8 from the edge-views check of run N.
 
 The findings are listed in the following table. Lane and top bench runs
 are given by their ``+test`` name. Every bench run and RTL assertion named
@@ -206,6 +206,20 @@ a lane boundary (top routing record).
        register, bounded to one core period like the others. The joint
        reset's outcome by ``hclk`` edge (interface 5.2) is unchanged.
      - top ``resets``; sign-off ``sdc`` and ``crossings`` of the top
+   * - S8
+     - In shift, ``test_mode`` bypasses the reset synchronizers and
+       ``core_rst_n`` clears the lanes' and the top's registers directly,
+       but it kept the bound of one core period that ignores clock latency.
+       The lanes' timing views count their reset checks from the lane's
+       clock pin, so they cannot carry such a bound, and the top's own
+       run read ``core_rst_n`` recovery up to 1.4 ns kinder than flat
+       timing (closure record, section 19).
+     - minor
+     - In shift, ``core_rst_n`` is an input of ``core_clk`` at half of the
+       shift period, as the tester drives its other test inputs, so that
+       recovery and removal are timed at every register it clears. Outside
+       shift it keeps its bound to the synchronizers.
+     - edge-views check; sign-off timing of the top in ``shift``
 
 The interface references are to sections of the Rebanding switch interface,
 and the plan references to the Rebanding switch specification.
