@@ -107,6 +107,43 @@ foreach clock_slew $clock_slews {
   }
 }
 
+# Memory BIST holds mbist_mode at 1, and the constant then blocks some
+# input paths inside the lane, such as frame_go's into the in_ready
+# register. Flat timing at the top propagates that constant into the lane,
+# so a check whose paths all vanish with mbist_mode at 1 is written with
+# the condition "!mbist_mode", which the timer reads under the top's case
+# analysis. Without it the views timed frame_go in mbist while flat timing
+# did not.
+set mode_pin mbist_mode
+set_case_analysis 1 [get_ports $mode_pin]
+set_input_transition [lindex $clock_slews 0] $clock_port
+set_input_transition [lindex $data_slews 0] $data_ports
+set held {}
+foreach port $data_ports {
+  set pin [get_full_name $port]
+  if {$pin eq $mode_pin} continue
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      foreach end [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 1 -endpoint_path_count 1] {
+        set role [$end check_role]
+        if {![dict exists $types $role]} {
+          set role [expr {$side eq "max" ? "setup" : "hold"}]
+        }
+        dict set held [list $pin [dict get $types $role]] 1
+      }
+    }
+  }
+}
+unset_case_analysis [get_ports $mode_pin]
+set conditions {}
+dict for {key value} $checks {
+  lassign $key pin type
+  if {$pin ne $mode_pin && ![dict exists $held [list $pin $type]] && ![dict exists $conditions [list $pin $type]]} {
+    dict set conditions [list $pin $type] "!$mode_pin"
+    utl::info FLW 942 "The $type check of $pin is timed only with $mode_pin at 0."
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock to output
 # ----------------------------------------------------------------------------
@@ -157,7 +194,7 @@ proc table {name template values rows columns} {
 }
 
 proc input_arcs {pin} {
-  global checks data_slews clock_slews
+  global checks data_slews clock_slews conditions
   set text ""
   foreach type {setup_rising hold_rising recovery_rising removal_rising} {
     set tables ""
@@ -167,7 +204,12 @@ proc input_arcs {pin} {
       append tables [table ${edge}_constraint rbs_lane_check $checks $rows $clock_slews]
     }
     if {$tables ne ""} {
-      append text "      timing() {\n        related_pin : \"core_clk\";\n        timing_type : $type;\n$tables      }\n"
+      set condition ""
+      if {[dict exists $conditions [list $pin $type]]} {
+        set when [dict get $conditions [list $pin $type]]
+        set condition "        when : \"$when\";\n        sdf_cond : \"[string range $when 1 end] == 1'b0\";\n"
+      }
+      append text "      timing() {\n        related_pin : \"core_clk\";\n        timing_type : $type;\n$condition$tables      }\n"
     }
   }
   return $text
