@@ -125,6 +125,9 @@ export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
 export CLOCK_REPORT_TCL       = $(LANE_FLOW)/clock_report.tcl
 export MACRO_CLOCK_TARGET     = 0.30
 export MACRO_CLOCK_WINDOW     = 0.0 0.6
+# The clock pin drives one buffer beside it (cts_post.tcl), of the tree's
+# own root size.
+export LANE_CLOCK_PIN_BUFFER  = sg13g2_buf_16
 
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once
 # the constraints have been read again. The hold margin covers the step from

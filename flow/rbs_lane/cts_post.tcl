@@ -4,6 +4,59 @@
 
 source $::env(CLOCK_REPORT_TCL)
 
+# ----------------------------------------------------------------------------
+# Clock pin buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder drives its root buffers straight from the port, and run
+# N's lane had 77 fF and about 0.39 kOhm of wire between the pin and the
+# root buffers. A timing view can give that pin only one lumped capacitance,
+# while flat timing sees the resistive wire's effective load, so the lanes'
+# clock arrived up to 9 ps later through the views at the fast corner. A
+# buffer at the pin makes the pin one buffer input, and the wire lies inside
+# the latency that the views carry.
+set block [ord::get_db_block]
+set clock_bterm [$block findBTerm core_clk]
+set port_net [$clock_bterm getNet]
+set pin_box [$clock_bterm getBBox]
+set pin_buffer_master [[ord::get_db] findMaster $::env(LANE_CLOCK_PIN_BUFFER)]
+if {$pin_buffer_master eq "NULL"} {
+  utl::error FLW 945 "No master $::env(LANE_CLOCK_PIN_BUFFER) for the clock pin buffer."
+}
+set pin_buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_pin_core_clk]
+set tree_net [odb::dbNet_create $block clknet_pin_core_clk]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+foreach mterm [$pin_buffer_master getMTerms] {
+  switch -- [$mterm getSigType] {
+    SIGNAL {
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$pin_buffer findITerm [$mterm getName]] connect $port_net
+      } else {
+        [$pin_buffer findITerm [$mterm getName]] connect $tree_net
+      }
+    }
+  }
+}
+# Just inside the pin's edge, for the legalizer to put on the nearest row
+set die [$block getDieArea]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set inset [ord::microns_to_dbu 8.0]
+set buffer_x [expr {max([$die xMin] + $inset, min([$die xMax] - $inset, $pin_x))}]
+set buffer_y [expr {max([$die yMin] + $inset, min([$die yMax] - $inset, $pin_y))}]
+$pin_buffer setLocation $buffer_x $buffer_y
+$pin_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+set location [$pin_buffer getLocation]
+utl::info FLW 946 [format "Clock pin buffer %s at (%.1f, %.1f) um drives %d loads." \
+  $::env(LANE_CLOCK_PIN_BUFFER) [ord::dbu_to_microns [lindex $location 0]] \
+  [ord::dbu_to_microns [lindex $location 1]] [expr {[llength [$tree_net getITerms]] - 1}]]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
