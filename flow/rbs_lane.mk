@@ -92,13 +92,18 @@ lane-final: $(LANE_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 
 # Each Liberty view is written in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock-to-output.
+# corners loaded every view gets the slow corner's clock-to-output. The
+# three sessions run side by side, and a failure in any fails the step.
 LANE_CORNERS = slow typ fast
 
 $(LANE_VIEWS)/rbs_lane.lef: $(LANE_BUILD)/final.odb $(LANE_STAMPS)/views.hash
 	mkdir -p $(LANE_VIEWS)
-	$(foreach corner,$(LANE_CORNERS),$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/rbs_lane/views.tcl) \
-	  RUN_LOG_NAME_STEM=7_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(abspath $(LANE_VIEWS)) &&) true
+	pids=""; for corner in $(LANE_CORNERS); do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/rbs_lane/views.tcl) \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(LANE_VIEWS)) & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || rm -f $@; exit $$status
 	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/rbs_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/rbs_lane.spef
 	cp constraints/rbs_lane.sdc $(LANE_VIEWS)/rbs_lane.sdc

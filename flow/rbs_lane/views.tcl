@@ -67,9 +67,14 @@ set stream [file tempfile skeleton /tmp/rbs_lane_$corner.lib]
 close $stream
 write_timing_model -library_name rbs_lane_$corner -cell_name rbs_lane $skeleton
 
-# Slews at the clock and data pins (ns) and output loads (pF)
+# Slews at the clock and data pins (ns) and output loads (pF). The checks
+# bend with the data slew through the lanes' input delay cells: on run N's
+# probe lane, cfg_addr[0] met the top's configuration bus at 1.23 ns, where
+# a straight line between points at 0.8 and 1.6 ns read its hold 14 ps
+# harsher than the lane times it, so the data slews stand at 0.2 ns or
+# closer up to 1.6 ns.
 set clock_slews {0.01 0.05 0.12 0.25 0.5}
-set data_slews  {0.01 0.05 0.15 0.4 0.8 1.6 3.2}
+set data_slews  {0.01 0.05 0.1 0.2 0.3 0.4 0.6 0.8 1.0 1.2 1.4 1.6 2.0 2.4 3.2}
 set loads       {0.001 0.01 0.025 0.05 0.1 0.2 0.4 0.8}
 
 # ----------------------------------------------------------------------------
