@@ -52,7 +52,7 @@ top-early-synth:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test reset-sim macro-reset function lane-ci top-early-synth
+ci: model-test reset-sim macro-reset function lane-ci top-early-synth stitch-test
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout

@@ -24,10 +24,29 @@ FLAT_CORNERS         ?= slow fast
 FLAT_JOBS            ?= 2
 FLAT_BUILD           ?= $(SIGNOFF_CHECKS_BUILD)/flat_timing
 
+FLAT_PARASITICS      ?= $(SIGNOFF_CHECKS_BUILD)/flat_spef
+
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_SPEF_NAMES := $(foreach corner,$(FLAT_CORNERS),$(if $(filter slow,$(corner)),slow_1p08V_125C,fast_1p32V_m40C))
+
+# One SPEF of the whole design for each corner, stitched from the top's and
+# the lane's sign-off extraction (tests/flat_timing/stitch_spef.py). It is
+# made again when the content of its inputs changes.
+.PHONY: flat-spef
+flat-spef:
+	@mkdir -p $(FLAT_PARASITICS)
+	@for name in $(FLAT_SPEF_NAMES); do \
+	  top=$(FLAT_TOP_PARASITICS)/$$name.spef; lane=$(FLAT_LANE_PARASITICS)/$$name.spef; \
+	  out=$(FLAT_PARASITICS)/$$name.spef; \
+	  sum=$$(cat $$top $$lane tests/flat_timing/stitch_spef.py | md5sum | cut -d' ' -f1) || exit 1; \
+	  if [ -f $$out ] && [ "$$(cat $$out.md5 2>/dev/null)" = "$$sum" ]; then continue; fi; \
+	  rm -f $$out $$out.md5; \
+	  python3 tests/flat_timing/stitch_spef.py $$top $$lane $$out.part $(FLAT_LANES) || exit 1; \
+	  mv $$out.part $$out; echo $$sum > $$out.md5; \
+	done
 
 # Every session runs, even after a failure, and the summary then judges all.
-flat-timing:
+flat-timing: flat-spef
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(addprefix $(FLAT_BUILD)/,$(addsuffix .rpt,$(FLAT_SESSIONS)))
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix flat-timing-,$(FLAT_SESSIONS)) || true
@@ -48,8 +67,8 @@ flat-timing:
 flat-timing-%:
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_ROOT=$(FLAT_ROOT) FLAT_SDC='$(FLAT_SDC)' FLAT_LANES='$(FLAT_LANES)' \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
-	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  FLAT_REPORT=$(FLAT_BUILD)/$*.rpt \
 	  sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1
 
@@ -67,7 +86,7 @@ EDGE_JOBS       ?= 4
 EDGE_BUILD      ?= $(SIGNOFF_CHECKS_BUILD)/edge_views
 EDGE_TABLES     := $(foreach session,$(FLAT_SESSIONS),$(session).views $(session).flat)
 
-edge-views:
+edge-views: flat-spef
 	@mkdir -p $(EDGE_BUILD)
 	@rm -f $(EDGE_BUILD)/*.txt $(EDGE_BUILD)/edge_views.rpt
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(EDGE_JOBS) $(addprefix edge-views-,$(EDGE_TABLES)) || true
@@ -78,7 +97,7 @@ edge-views-%:
 	EDGE_KIND=$(subst .,,$(suffix $*)) EDGE_MODE=$$(echo $$session | cut -d_ -f1) EDGE_CORNER=$$(echo $$session | cut -d_ -f2) \
 	  EDGE_ROOT=$(FLAT_ROOT) EDGE_SDC='$(FLAT_SDC)' EDGE_LANES='$(FLAT_LANES)' \
 	  EDGE_TOP_NETLIST=$(FLAT_TOP_NETLIST) EDGE_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
-	  EDGE_LANE_NETLIST=$(FLAT_LANE_NETLIST) EDGE_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) \
+	  EDGE_LANE_NETLIST=$(FLAT_LANE_NETLIST) EDGE_FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  EDGE_LANE_VIEWS=$(EDGE_LANE_VIEWS) EDGE_TABLE=$(EDGE_BUILD)/$*.txt \
 	  sta -no_init -no_splash -exit tests/edge_views/edge_paths.tcl > $(EDGE_BUILD)/$*.log 2>&1
 
@@ -115,3 +134,26 @@ current-density-%:
 	  DENSITY_CONFIG=signoff/$*.toml DENSITY_LEF=$(DENSITY_LEF) DENSITY_REPORT=$(DENSITY_BUILD)/$*.rpt \
 	  openroad -no_init -no_splash -threads 1 -exit tests/current_density/current_density.tcl \
 	  > $(DENSITY_BUILD)/$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# The SPEF stitcher on own cases
+# ----------------------------------------------------------------------------
+
+# A block's port net joins the top's net at an internal node, its internal
+# nodes become the top net's (with their coupling), and its other nets are
+# copied under the instance; a block extracted with another capacitance unit
+# must stop the stitcher.
+.PHONY: stitch-test
+stitch-test:
+	@mkdir -p $(SIGNOFF_CHECKS_BUILD)/stitch_test
+	@out=$(SIGNOFF_CHECKS_BUILD)/stitch_test/good.spef; \
+	python3 tests/flat_timing/stitch_spef.py tests/cases/stitch_top.spef tests/cases/stitch_block.spef $$out u_blk || exit 1; \
+	for line in '*D_NET *1 0.0055' '*I *102:X O *D buf' '1 *102:X *1:1000004 5' '2 *1:1000004 *1:1000000 5' \
+	            '3 *1:1000004 *103:2 0.0005' '2 *103:2 *1:1000004 0.0005' '*102 u_blk/u_drv'; do \
+	  grep -qxF "$$line" $$out || { echo "stitch-test: FAIL, no line '$$line'"; exit 1; }; \
+	done; \
+	if grep -q '^\*I \*2:y' $$out; then echo "stitch-test: FAIL, the block's pin stays a connection"; exit 1; fi; \
+	if python3 tests/flat_timing/stitch_spef.py tests/cases/stitch_top.spef tests/cases/stitch_block_unit.spef \
+	     $(SIGNOFF_CHECKS_BUILD)/stitch_test/bad.spef u_blk 2>/dev/null; then \
+	  echo "stitch-test: FAIL, a block with another unit was stitched"; exit 1; fi; \
+	echo "stitch-test: PASS"

@@ -52,8 +52,8 @@ switch -- $kind {
   }
   flat {
     set lane_netlist [file normalize [need EDGE_LANE_NETLIST]]
-    set lane_spef [file join [file normalize [need EDGE_LANE_PARASITICS]] $corner_name.spef]
-    lappend inputs $lane_netlist $lane_spef
+    set flat_spef [file join [file normalize [need EDGE_FLAT_PARASITICS]] $corner_name.spef]
+    lappend inputs $lane_netlist $flat_spef
   }
   default { puts "edge-paths: no kind $kind"; exit 1 }
 }
@@ -89,10 +89,12 @@ foreach lane $lanes {
   }
 }
 
-# The top's SPEF first, as in flat timing
-read_spef [file join $top_spef_dir $corner_name.spef]
+# Flat timing reads the stitched SPEF of the whole design, and the views
+# the top's own
 if {$kind eq "flat"} {
-  foreach lane $lanes { read_spef -path $lane $lane_spef }
+  read_spef $flat_spef
+} else {
+  read_spef [file join $top_spef_dir $corner_name.spef]
 }
 
 set ::clock_tree_built 1

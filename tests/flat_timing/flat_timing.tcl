@@ -47,8 +47,7 @@ set corner        [need FLAT_CORNER]
 set root          [file normalize [need FLAT_ROOT]]
 set top_netlist   [file normalize [need FLAT_TOP_NETLIST]]
 set lane_netlist  [file normalize [need FLAT_LANE_NETLIST]]
-set top_spef_dir  [file normalize [need FLAT_TOP_PARASITICS]]
-set lane_spef_dir [file normalize [need FLAT_LANE_PARASITICS]]
+set spef_dir      [file normalize [need FLAT_PARASITICS]]
 set report_file   [file normalize [need FLAT_REPORT]]
 set sdc_files     [lmap file [need FLAT_SDC] { file join $root $file }]
 set lanes         [need FLAT_LANES]
@@ -83,18 +82,16 @@ switch -- $corner {
 
 say "Flat timing of rbs_top, mode $mode, corner $corner_name"
 say "Top:    $top_netlist"
-say "        [file join $top_spef_dir $corner_name.spef]"
 say "Lane:   $lane_netlist"
-say "        [file join $lane_spef_dir $corner_name.spef]"
+say "SPEF:   [file join $spef_dir $corner_name.spef]"
 say ""
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
-set top_spef  [file join $top_spef_dir $corner_name.spef]
-set lane_spef [file join $lane_spef_dir $corner_name.spef]
-foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef {*}$sdc_files] {
+set spef [file join $spef_dir $corner_name.spef]
+foreach file [list $top_netlist $lane_netlist $spef {*}$sdc_files] {
   if {![file readable $file]} { fail "missing $file" }
 }
 if {$status ne "PASS"} stop
@@ -147,13 +144,11 @@ if {$status ne "PASS"} stop
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Read the top's SPEF first and time nothing before the lanes' are read.
-# OpenSTA joins a lane's port nets to the top net only in this order, and a
-# later top SPEF would replace them.
-read_spef $top_spef
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
-}
+# One SPEF of the whole design, stitched from the top's and the lanes' by
+# stitch_spef.py. OpenSTA keeps one network a net, on its highest net, so a
+# lane's SPEF read with -path replaced the top's network on every net
+# across a lane's edge and dropped the coupling of its lane part.
+read_spef $spef
 
 # Drivers whose net reaches no load need no parasitics. ORFS leaves such
 # drivers behind (clkload cells, unread macro outputs and ports).
