@@ -221,25 +221,18 @@ set_output_delay {*}$test_reference -clock_fall -min 0.0 [get_ports jtag_tdo]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Outside shift the core reset reaches only synchronizers, which assert at
-# once and release on core_clk. Its path is bounded to one core period and
-# takes no hold check. In shift, test_mode bypasses the synchronizers and
-# the tester drives core_rst_n like its other test inputs, so it gets their
-# budget of half a shift period and recovery and removal are checked at
-# every register that it clears. It clears the core domain and, with
-# hresetn, the fabric side of the configuration crossing, so it is an input
-# of both clocks, and each register is timed against the clock that
-# captures it; a launch on the other clock is no path. A bound that
-# ignores clock latency cannot be carried by the lanes' timing views,
-# whose reset arcs count from the lane's clock pin, and it left the views
-# up to 1.4 ns kinder than flat timing in shift.
+# The core reset reaches only synchronizers, which assert at once and
+# release on core_clk, or the registers directly when test_mode bypasses
+# them. Outside shift its path is bounded to one core period and takes no
+# hold check. In shift the tester holds core_rst_n high, as the scan shift
+# simulation does, since a reset during load or unload would clear the
+# chains, so it is held there by case analysis. The bound that ignores
+# clock latency cannot be carried by the lanes' timing views, whose reset
+# arcs count from the lane's clock pin, and in shift, where the bypass
+# takes core_rst_n straight to the lanes' registers, it left the views up
+# to 1.4 ns kinder than flat timing.
 if {$top_mode eq "shift"} {
-  set_input_delay {*}$core_reference -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
-  set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
-  set_input_delay {*}$fabric_reference -max [expr {0.5 * $fabric_period}] -add_delay [get_ports core_rst_n]
-  set_input_delay {*}$fabric_reference -min 0.0 -add_delay [get_ports core_rst_n]
-  set_false_path -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks fabric_clk]
-  set_false_path -from [get_clocks fabric_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
+  set_case_analysis 1 [get_ports core_rst_n]
 } else {
   set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]
   set_false_path -hold -from [get_ports core_rst_n]

@@ -208,17 +208,20 @@ a lane boundary (top routing record).
      - top ``resets``; sign-off ``sdc`` and ``crossings`` of the top
    * - S8
      - In shift, ``test_mode`` bypasses the reset synchronizers and
-       ``core_rst_n`` clears the lanes' and the top's registers directly,
+       ``core_rst_n`` reaches the lanes' and the top's registers directly,
        but it kept the bound of one core period that ignores clock latency.
        The lanes' timing views count their reset checks from the lane's
        clock pin, so they cannot carry such a bound, and the top's own
        run read ``core_rst_n`` recovery up to 1.4 ns kinder than flat
        timing (closure record, section 19).
      - minor
-     - In shift, ``core_rst_n`` is an input of ``core_clk`` at half of the
-       shift period, as the tester drives its other test inputs, so that
-       recovery and removal are timed at every register it clears. Outside
-       shift it keeps its bound to the synchronizers.
+     - In shift the tester holds ``core_rst_n`` high through load and
+       unload, as the scan shift simulation does, since a reset there would
+       clear the chains, so the constraints hold it at 1 by case analysis
+       in shift. An input delay against ``core_clk`` and ``hclk`` with a
+       false path across was tried first; sign-off's ``constrained`` check
+       rejects a crossing that only a false path covers. Outside shift it
+       keeps its bound to the synchronizers.
      - edge-views check; sign-off timing of the top in ``shift``
 
 The interface references are to sections of the Rebanding switch interface,

@@ -366,7 +366,7 @@ AHB-Lite outputs                                                     hclk     9 
 ``jtag_tdo``, from the falling edge                                  jtag_tck 20 out      20 out
 ``jtag_trst_n``                                                      jtag_tck 20 in       20 in
 ``core_rst_n``, to its synchronizers                                 none     8.5 max     --
-``core_rst_n``, in shift to every register it clears                 core_clk --          20 in
+``core_rst_n``, in shift                                             --       --          held at 1
 ==================================================================== ======== =========== =======
 
 The clock periods are 8.51, 20 and 40 ns in ``func`` and ``mbist``, and 40 ns

@@ -553,4 +553,6 @@ Full scan with muxed scan flops covers the core and fabric domains. Each
 lane has four chains on ``scan_in[4 L + 3 : 4 L]`` and
 ``scan_out[4 L + 3 : 4 L]``, and the top has three core chains on bits 16
 to 18 and one fabric chain on bit 19. ``test_mode`` bypasses the reset
-synchronizers and enables every clock gate. The TAP is not scanned.
+synchronizers and enables every clock gate. The tester holds ``core_rst_n``
+and ``hresetn`` high while it loads and unloads the chains. The TAP is not
+scanned.

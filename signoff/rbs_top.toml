@@ -124,9 +124,9 @@ reason = "the fabric reset, registered on hclk, reaches only the core side's cro
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hresetn", "jtag_trst_n", "u_resets.fabric_released"]
+from = ["hresetn", "jtag_trst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the bus and test resets directly; core_rst_n is held high in shift by case analysis, as the tester holds it through load and unload"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -173,8 +173,9 @@ make ci
 
 This runs the model tests, the four-state reset simulation, the macro reset
 check, both benches with coverage and mutants through `signoff`, the lane's flow through
-placement with its floorplan check and early sign-off, and the top's early
-sign-off on its synthesized netlist. `.ci/run` installs what is missing and
+placement with its floorplan check and early sign-off, the top's early
+sign-off on its synthesized netlist, and `stitch-test`, which checks the
+SPEF stitcher of flat timing on own cases in `tests/cases`. `.ci/run` installs what is missing and
 calls it.
 
 `make signoff` builds both levels from a clean checkout to GDS and the
@@ -184,7 +185,11 @@ reset-sim macro-reset scan-sim bist-sim flat-timing edge-views
 current-density power-report`. `edge-views` compares, for every lane port
 in every mode and at both corners, the worst setup and hold slack that the
 top's own timing finds through the lane's views with the slack that flat
-timing finds, and fails on a difference over 10 ps. The lane's sign-off runs beside the top's build, and the
+timing finds, and fails on a difference over 10 ps. Flat timing, in both
+checks, reads one SPEF of the whole design per corner, which
+`tests/flat_timing/stitch_spef.py` stitches from the top's and the lane's
+sign-off extraction, so that each net across a lane's edge is one network
+with both its wires. The lane's sign-off runs beside the top's build, and the
 top's runs start once the lane's have ended, because they read the lane's
 verdict. It takes about four hours on 15 cores, most of them in detailed
 routing and in the DRC decks. `make handoff` collects the database, GDS,
