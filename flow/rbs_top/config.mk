@@ -151,6 +151,10 @@ export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distan
                               -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/cts_post.tcl
+# A clock gate whose tree lies farther than the tree's buffer distance
+# drives it through this buffer (cts_post.tcl).
+export TOP_GATE_BUFFER          = sg13g2_buf_16
+export TOP_GATE_BUFFER_DISTANCE = 100
 export MACRO_CLOCK_TARGET   = 0.30
 export MACRO_CLOCK_WINDOW   = 0.0 0.6
 

@@ -7,6 +7,18 @@ estimate_parasitics -placement
 
 # Clock gates held in place through the tree step (cts_pre.tcl) are free
 # again for legalization, and the wire from each to its tree is reported.
+# The builder places a gate's tree at its registers and leaves the wire
+# from the gate unbuffered, however long. In run O the configuration's held
+# gate, an sg13g2_slgcp_1, drove 0.10 pF over 530 um to its tree's root
+# (0.65 ns of slew at the slow corner), and the global-route estimate missed
+# setup by 0.30 ns. A gate whose tree lies farther than the builder's own
+# buffer distance therefore drives it through a buffer beside the gate.
+set block [ord::get_db_block]
+set gate_buffer_master [[ord::get_db] findMaster $::env(TOP_GATE_BUFFER)]
+if {$gate_buffer_master eq "NULL"} {
+  utl::error FLW 960 "No master $::env(TOP_GATE_BUFFER) for the clock gate buffers."
+}
+set gate_buffers 0
 foreach inst $::top_fixed_gates {
   $inst setPlacementStatus PLACED
   set output [$inst findITerm GCLK]
@@ -19,6 +31,31 @@ foreach inst $::top_fixed_gates {
     }
   }
   utl::info FLW 959 [format "Clock gate %s drives its tree from %.0f um away." [$inst getName] $reach]
+  if {$reach > $::env(TOP_GATE_BUFFER_DISTANCE)} {
+    set tree_net [$output getNet]
+    set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_buffers]
+    set gate_net [odb::dbNet_create $block clknet_gate_$gate_buffers]
+    $gate_net setSigType CLOCK
+    $output disconnect
+    $output connect $gate_net
+    foreach mterm [$gate_buffer_master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $gate_net
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $tree_net
+      }
+    }
+    lassign [$inst getLocation] lx ly
+    $buffer setLocation $lx $ly
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+  }
+}
+if {$gate_buffers} {
+  global_connect
+  detailed_placement
+  utl::info FLW 961 "$gate_buffers clock gates drive their trees through a $::env(TOP_GATE_BUFFER)."
 }
 
 proc clock_arrival {pin} {

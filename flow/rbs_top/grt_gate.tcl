@@ -14,6 +14,13 @@ proc grt_timing_gate {} {
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 983 [format "Global-route estimate: worst setup %.3f ns, worst hold %.3f ns." $setup_slack $hold_slack]
   if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+    # The failing paths go to the log and the database is kept, so that
+    # the cause can be read without running the stage again.
+    foreach side {max min} {
+      report_checks -path_delay $side -group_path_count 8 -format end
+      report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    }
+    write_db $::env(RESULTS_DIR)/5_1_grt_failed.odb
     utl::error FLW 984 [format "The global-route estimate misses timing (floors %.3f and %.3f ns); detailed routing is not started." \
       $setup_floor $hold_floor]
   }
