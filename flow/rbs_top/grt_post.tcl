@@ -33,6 +33,15 @@ repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_M
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
 
+# Hold once more on the new global route. In run O the stage's hold repair
+# ended at +0.100 ns, and after the antenna repair and the repair above one
+# scan input of a configuration register on the held clock read -0.087 ns.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_hold.rpt
+
 # The new nets may break the antenna rule like any other.
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
