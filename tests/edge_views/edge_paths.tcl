@@ -97,6 +97,45 @@ if {$kind eq "flat"} {
   read_spef [file join $top_spef_dir $corner_name.spef]
 }
 
+# Sign-off times the top in OpenROAD on its database, where the constraints'
+# clock-arrival helper leaves every block master, the SRAMs and the lane,
+# out of the mean arrival that the port budgets count from. Plain sta has
+# no database, and the helper would count their clock pins in, so that the
+# views session took another reference pin than sign-off and flat timing
+# (42 ps later at the slow corner on run O). The helper asks the database
+# only for the names of its block masters, which are given here from the
+# linked netlist.
+if {$kind eq "views" && [info commands ::ord::get_db] eq ""} {
+  set ::edge_blocks {}
+  foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {[string match RM_IHPSG13_* $master] || $master eq "rbs_lane"} { lappend ::edge_blocks $master }
+  }
+  set ::edge_blocks [lsort -unique $::edge_blocks]
+  if {"rbs_lane" ni $::edge_blocks} { puts "edge-paths: no rbs_lane block in the views session"; exit 1 }
+  namespace eval ::ord { proc get_db {} { return ::edge_db } }
+  proc ::edge_db {method} {
+    if {$method ne "getLibs"} { error "edge-paths: database method $method" }
+    return ::edge_lib
+  }
+  set ::edge_masters {}
+  foreach name $::edge_blocks {
+    set command ::edge_master_[llength $::edge_masters]
+    proc $command {method} [format {
+      switch -- $method {
+        isBlock { return 1 }
+        getName { return %s }
+        default { error "edge-paths: master method $method" }
+      }
+    } [list $name]]
+    lappend ::edge_masters $command
+  }
+  proc ::edge_lib {method} {
+    if {$method ne "getMasters"} { error "edge-paths: library method $method" }
+    return $::edge_masters
+  }
+}
+
 set ::clock_tree_built 1
 foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner_name SIGNOFF_ROLE $corner] {
   set ::$name $value
