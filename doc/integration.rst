@@ -116,10 +116,10 @@ row for a clock slew miss that no longer occurs.
 Run M at commit 2cd128c (closure record, sections 13 to 16) removes all
 of these but the mutant score: the lane passes both of its sign-off runs
 again, and the top's plain run gives SIGNOFF OPEN with the mutant check
-alone open, its release run SIGNOFF FAIL on that check alone. The closing
-build, run N at commit 62a3a96 (sections 17 to 20), made every stage of
-both levels at that one commit and repeats run M's sign-off figures.
-``make handoff`` wrote run N's views by the same target. The figures of
+alone open, its release run SIGNOFF FAIL on that check alone. Run N at
+commit 62a3a96 (sections 17 to 20) made every stage of both levels at that
+one commit and repeats run M's sign-off figures. ``make handoff`` wrote run
+N's views by the same target. The figures of
 runs M and N that differ from those in these notes, from their sign-off
 runs, are:
 
@@ -137,16 +137,38 @@ runs, are:
 - ``hresetn`` reaches the core side's crossing reset synchronizer through
   a register on ``hclk`` (section 4.3).
 
-Outline, pin order, taps and port budgets come from the same scripts and
-constraints in both builds; pin positions and layer use of runs M and N
-were not compared with those given here.
+Run O (closure record, sections 21 to 25), whose stages' inputs are those
+of commit 7811180, is the closing build, and ``make handoff`` wrote its
+views. Its lane has a buffer at its clock pin, its top a buffer after each
+clock gate whose tree lies beyond 100 um, and in shift the constraints hold
+``core_rst_n`` at 1. Its figures that differ from run N's, from its
+sign-off runs, are:
 
-The top's own timing reads the lane's views, which differ from flat timing
-by up to 17.4 ps at the fast corner and 40.8 ps at the slow one on the
-lane's edge ports in run N, and by more on ``core_rst_n`` recovery in
-shift (closure record, section 19). Timing of a chip that places the lanes
-through these views should keep that much margin at the lane edges, or
-time the lanes flat.
+- lane setup +0.189 ns and hold +0.055 ns; the lane view's ``core_clk``
+  pin is 17.8 fF at the slow corner (130.5 fF before);
+- top setup +0.093 ns (func, slow) and hold +0.053 ns (fast), in sign-off
+  and in flat timing;
+- worst clock pin slew 51.1 ps at the typical corner;
+- mean clock arrival at the registers, slow / typical / fast:
+  ``core_clk`` 3.47 / 2.22 / 1.53 ns, ``hclk`` 1.43 / 0.90 / 0.61 ns,
+  ``jtag_tck`` 1.64 / 1.04 / 0.71 ns; worst port skew 0.25 ns;
+- static drop 0.866% on VSS and 0.751% on VDD, power 244.1 mW at peak
+  workload;
+- standard-cell area 423,864 um2.
+
+Outline, pin order, taps and port budgets come from the same scripts and
+constraints in all these builds; pin positions and layer use of runs M, N
+and O were not compared with those given here.
+
+The top's own timing reads the lane's views, which agree with flat timing
+within 9.3 ps on every lane port, in every mode and at both corners, in
+run O (closure record, section 24). The lane's clock pin drives one
+``sg13g2_buf_16`` beside it, so its view carries the lane's whole clock
+wire in its latency. A chip that times the lanes through these views
+should refer its port budgets to the same registers as flat timing: the
+constraints' clock-arrival helper counts the SRAMs' and the lanes' clock
+pins in the mean arrival unless the session's database lists them as
+blocks.
 
 2 Pins
 ======

@@ -27,9 +27,14 @@ drops add, so the specification's limit of 2% at 1.25 times peak-workload
 power (1.6% at the workload's own power) is shared as 0.5% for the lane and
 1.1% for the top (Rebanding switch specification, section 7.2).
 
-Every figure below is from run N, commit 62a3a96, the closing build, which
-``make signoff`` built from an empty build folder and judged in a fresh
-clone. "Lane run N, commit 62a3a96" is the lane's whole sign-off run in
+Every figure below is from run N, commit 62a3a96, which ``make signoff``
+built from an empty build folder and judged in a fresh clone. The closing
+build is now run O (top closure record, sections 21 to 25), whose
+datasheet was not regenerated: its power is 40.05 mW a lane and 244.06 mW
+for the top, its static drop 0.104% in the lane and 0.866% on VSS and
+0.751% on VDD in the top, and its current density check fails on two VSS
+Metal1 elements of the top at 79.4% of the LEF limit (section 25 of that
+record), where run N's worst was 48.6%. "Lane run N, commit 62a3a96" is the lane's whole sign-off run in
 that build and "run N, commit 62a3a96" is the top's. In the top's run each lane counts with
 the power of the lane's own run (``each rbs_lane counts with the 39.95 mW
 of its own run``). The power and ir checks pass at both levels. The power,

@@ -51,6 +51,12 @@ top_route_M     2cd128c rbs_top   sign-off     +0.103   0.000   +0.010   0     0
 lane_signoff_N  62a3a96 rbs_lane  sign-off     +0.235   0.000   +0.020   0     0            378,985
 top_grt_N       62a3a96 rbs_top   global route +0.296   --      +0.101   0     --           --
 top_route_N     62a3a96 rbs_top   sign-off     +0.103   0.000   +0.010   0     0            424,258
+lane_signoff_O  bc9ff66 rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
+top_grt_O1      bc9ff66 rbs_top   global route -0.303   --      -0.119   0     --           --
+top_grt_O2      7219abf rbs_top   global route +0.258   --      -0.087   0     --           --
+top_grt_O3      7811180 rbs_top   global route +0.258   --      +0.100   0     --           --
+top_eco_O       7811180 rbs_top   repair stage +0.093   --      +0.053   --    --           --
+top_route_O     7811180 rbs_top   sign-off     +0.093   0.000   +0.053   0     0            423,864
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,

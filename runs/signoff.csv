@@ -4,33 +4,33 @@ rbs_lane,bench_latency_spread_cycles,0
 rbs_lane,bench_power_end_ns,24198
 rbs_lane,bench_power_start_ns,10999
 rbs_lane,bench_samples_per_cycle,1
-rbs_lane,cell_area_um2,378985
+rbs_lane,cell_area_um2,380472
 rbs_lane,core_area_um2,914011
 rbs_lane,die_area_um2,914080
 rbs_lane,excepted_endpoints,0
 rbs_lane,exceptions,7
-rbs_lane,hold_slack_ns,0.020061
+rbs_lane,hold_slack_ns,0.055325
 rbs_lane,period_ns,8.51
-rbs_lane,power_mw,39.9521
-rbs_lane,setup_slack_ns,0.23482
+rbs_lane,power_mw,40.0506
+rbs_lane,setup_slack_ns,0.189205
 rbs_lane,synth_cells,19953
 rbs_lane,timed_endpoints,18728
-rbs_lane,wire_length_um,873262
+rbs_lane,wire_length_um,874107
 rbs_top,bench_power_end_ns,252683
 rbs_top,bench_power_start_ns,239791
 rbs_top,bench_samples_per_cycle,1
 rbs_top,bench_traffic_end_ns,323231
 rbs_top,bench_traffic_start_ns,235190
-rbs_top,cell_area_um2,424258
+rbs_top,cell_area_um2,423864
 rbs_top,core_area_um2,7.70109e+06
 rbs_top,die_area_um2,8.0864e+06
-rbs_top,excepted_endpoints,2759
-rbs_top,exceptions,20
-rbs_top,hold_slack_ns,0.009852
+rbs_top,excepted_endpoints,1035
+rbs_top,exceptions,21
+rbs_top,hold_slack_ns,0.053231
 rbs_top,max_delays_ns,8.5
 rbs_top,period_ns,8.51
-rbs_top,power_mw,243.442
-rbs_top,setup_slack_ns,0.10275
+rbs_top,power_mw,244.056
+rbs_top,setup_slack_ns,0.093221
 rbs_top,synth_cells,21110
-rbs_top,timed_endpoints,20518
-rbs_top,wire_length_um,2.8151e+06
+rbs_top,timed_endpoints,19703
+rbs_top,wire_length_um,2.83317e+06
