@@ -67,8 +67,12 @@ ci: model-test reset-sim macro-reset function lane-ci top-early-synth stitch-tes
 # top's runs, since beside them the release build's scan shift and BIST
 # simulations ran past their 300 s limit. SIGNOFF_RECORD=--record renews
 # runs/signoff.csv from the plain runs.
+# The top's release run starts TOP_RELEASE_DELAY seconds after its plain
+# run and so ends after it: its record check reads runs/signoff.csv when it
+# ends, and the plain run renews that file at its own end.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
+TOP_RELEASE_DELAY ?= 600
 
 .PHONY: signoff
 signoff:
@@ -82,8 +86,8 @@ signoff:
 	  cat $(SIGNOFF_LOGS)/rbs_lane.log $(SIGNOFF_LOGS)/rbs_lane_release.log
 	-$(SIGNOFF) run signoff/rbs_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbs_top \
 	    > $(SIGNOFF_LOGS)/rbs_top.log 2>&1 & plain=$$!; \
-	  $(SIGNOFF) run signoff/rbs_top.toml --release --out $(BUILD)/signoff/release/rbs_top \
-	    > $(SIGNOFF_LOGS)/rbs_top_release.log 2>&1 & release=$$!; \
+	  ( sleep $(TOP_RELEASE_DELAY); $(SIGNOFF) run signoff/rbs_top.toml --release --out $(BUILD)/signoff/release/rbs_top \
+	    > $(SIGNOFF_LOGS)/rbs_top_release.log 2>&1 ) & release=$$!; \
 	  $(MAKE) -k model-test reset-sim macro-reset; wait $$plain $$release; \
 	  cat $(SIGNOFF_LOGS)/rbs_top.log $(SIGNOFF_LOGS)/rbs_top_release.log
 	-$(MAKE) -k scan-sim bist-sim flat-timing edge-views current-density power-report

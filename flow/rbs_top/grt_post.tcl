@@ -42,6 +42,25 @@ repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_hold.rpt
 
+# Strong drivers come off the rails that clock buffers share, before the
+# antenna repair, the last estimate and the timing gate (rail_spread.tcl).
+# On run O's routed top, the current-density check read 79.4% of the LEF
+# limit at a clock buffer's pin finger among them. The moves land on free
+# legal sites, which check_placement below confirms. The legalizer is not
+# run after them: on run O's global-route database it put every moved
+# cell back on its old site. The moved cells are locked while the antenna
+# repair places its diodes, and must still be where they were put at the
+# end of the stage.
+source $::env(TOP_FLOW)/rail_spread.tcl
+set block [ord::get_db_block]
+global_route -start_incremental
+set moves [rail_spread $block]
+utl::info FLW 973 "[llength $moves] strong drivers moved off the rails of clock buffers."
+foreach move $moves {
+  [$block findInst [lindex $move 0]] setPlacementStatus LOCKED
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_rail_spread.rpt
+
 # The new nets may break the antenna rule like any other.
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
@@ -53,6 +72,20 @@ lassign [grt_post_violations] slew cap fanout
 utl::info FLW 981 "After the last repair: $slew slew, $cap load and $fanout fanout violations on the global-route estimate."
 if {$slew + $cap + $fanout > 0} {
   utl::error FLW 982 "The global-route estimate still has slew, load or fanout violations after the last repair."
+}
+
+set astray 0
+foreach move $moves {
+  lassign $move name -> -> x y
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] at_x at_y
+  if {$at_x != round($x * [$block getDbUnitsPerMicron]) || $at_y != round($y * [$block getDbUnitsPerMicron])} {
+    incr astray
+  }
+  $inst setPlacementStatus PLACED
+}
+if {$astray} {
+  utl::error FLW 974 "$astray cells moved off the rails of clock buffers are no longer where they were put."
 }
 
 source $::env(TOP_FLOW)/grt_gate.tcl
