@@ -22,10 +22,10 @@
 # rail_spread_reach um along the row, so the wires it drives change
 # little; the caller routes the nets again and times the result.
 
-set rail_spread_gap    5.0
-set rail_spread_margin 1.0
-set rail_spread_reach  30.0
-set rail_spread_rows   3
+set ::rail_spread_gap    5.0
+set ::rail_spread_margin 1.0
+set ::rail_spread_reach  30.0
+set ::rail_spread_rows   3
 
 proc rail_spread_is_clock {inst} {
   foreach iterm [$inst getITerms] {
