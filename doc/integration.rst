@@ -160,9 +160,27 @@ Outline, pin order, taps and port budgets come from the same scripts and
 constraints in all these builds; pin positions and layer use of runs M, N
 and O were not compared with those given here.
 
-The top's own timing reads the lane's views, which agree with flat timing
+Run P (closure record, sections 26 to 30), whose stages' inputs are those
+of commit 7309b01, is now the closing build, and ``make handoff`` wrote
+its views. Its lane is byte for byte run O's. Its top differs from run O's
+in 65 buffers and inverters of drive 8 or 16 moved off the rails that
+clock buffers share, at the end of the global-route stage. Its figures
+that differ from run O's, from its sign-off runs, are:
+
+- top setup +0.082 ns (func, slow) and hold +0.053 ns (fast), in sign-off
+  and in flat timing;
+- worst clock pin slew 51.4 ps at the typical corner;
+- static drop 0.817% on VSS and 0.793% on VDD, power 244.0 mW at peak
+  workload.
+
+The clock arrivals and port skews above were not read again on run P.
+
+The top's own timing reads the lane's views, which agreed with flat timing
 within 9.3 ps on every lane port, in every mode and at both corners, in
-run O (closure record, section 24). The lane's clock pin drives one
+run O (closure record, section 24). In run P they agree within 10 ps on
+every lane port but lane 0's ``cfg_rdata[16]``, where the views read its
+setup slack (4.05 ns at the slow corner) 10.7 ps kinder than flat timing
+(section 29). The lane's clock pin drives one
 ``sg13g2_buf_16`` beside it, so its view carries the lane's whole clock
 wire in its latency. A chip that times the lanes through these views
 should refer its port budgets to the same registers as flat timing: the

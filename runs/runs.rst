@@ -57,6 +57,12 @@ top_grt_O2      7219abf rbs_top   global route +0.258   --      -0.087   0     -
 top_grt_O3      7811180 rbs_top   global route +0.258   --      +0.100   0     --           --
 top_eco_O       7811180 rbs_top   repair stage +0.093   --      +0.053   --    --           --
 top_route_O     7811180 rbs_top   sign-off     +0.093   0.000   +0.053   0     0            423,864
+top_eco_O_rail  trial   rbs_top   repair stage -1.056   -2.599  +0.062   --    --           --
+lane_signoff_P  7309b01 rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
+top_grt_P1      b4019ff rbs_top   global route --       --      --       --    --           --
+top_grt_P       7309b01 rbs_top   global route +0.258   --      +0.100   0     --           --
+top_eco_P       7309b01 rbs_top   repair stage +0.082   --      +0.053   --    --           --
+top_route_P     7309b01 rbs_top   sign-off     +0.082   0.000   +0.053   0     0            423,864
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -69,6 +75,12 @@ corner.
 The ``top_eco_L`` row is the repair stage's extraction of run L's routed
 top before the repair, which was stopped; run L was not judged by
 sign-off. Run M's global-route row is the same at 20f0b24 and at 2cd128c.
+The ``top_eco_O_rail`` row is a trial, not committed, of the repair stage on a copy of run
+O's routed top, with the moves of ``rail_spread.tcl`` made there and every
+signal net routed again; the stage did not keep it (closure record,
+section 26). Run ``top_grt_P1`` stopped on a script error before its
+gate. Run P's lane rows come from the lane stages made at 312d5d4, whose
+inputs 7309b01 does not change.
 Run N's rows come from one build in which every stage of both levels was
 made at commit 62a3a96 (closure record, sections 17 to 20).
 The ``top_eco_rel`` row is the repair stage's full reroute within the

@@ -26,11 +26,11 @@ rbs_top,core_area_um2,7.70109e+06
 rbs_top,die_area_um2,8.0864e+06
 rbs_top,excepted_endpoints,1035
 rbs_top,exceptions,21
-rbs_top,hold_slack_ns,0.053231
+rbs_top,hold_slack_ns,0.053375
 rbs_top,max_delays_ns,8.5
 rbs_top,period_ns,8.51
-rbs_top,power_mw,244.056
-rbs_top,setup_slack_ns,0.093221
+rbs_top,power_mw,244.021
+rbs_top,setup_slack_ns,0.081828
 rbs_top,synth_cells,21110
 rbs_top,timed_endpoints,19703
-rbs_top,wire_length_um,2.83317e+06
+rbs_top,wire_length_um,2.83282e+06

@@ -13,24 +13,25 @@ instances in all.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. The closing build, run O, was built in
-one build folder that began empty, every stage of both levels from the
-inputs of commit 7811180 (the commits that landed during the build went
-into it between stages; `runs/rbs_top_closure.rst`, sections 21 to 25),
-and judged by the sign-off runs and the project's checks of `make signoff`.
-The lane gives SIGNOFF PASS in its plain and its release run. The top is
-routed to GDS with no DRC, LVS or antenna violation, meets setup, hold,
-slew, load, fanout and clock-slew limits in every mode and corner, and
-passes every sign-off check but one: its plain run gives SIGNOFF OPEN with
-the mutant check alone open (25 of 30 caught against a bar of 26), and its
-release run gives SIGNOFF FAIL on that check alone. Both benches pass with
-one output sample per beam per cycle. Of the project's own checks on that
-build, all pass but current density: `edge-views` passes, so the top's
-timing through the lane's views and flat timing agree within 9.3 ps on
-every lane port, in every mode and at both corners, but two VSS Metal1
-elements of the top carry 79.4% of the LEF's limit at 1.25 times the peak
-workload current, against 70%. Release 1.0 (commit 823f7d2) is kept below
-for its record.
+The design is **not signed off**. The closing build, run P, was built in
+one build folder that began empty, and every stage of both levels has the
+inputs of commit 7309b01 (`runs/rbs_top_closure.rst`, sections 26 to 30).
+It was judged by the sign-off runs and the project's checks of `make
+signoff`. The lane gives SIGNOFF PASS in its plain and its release run. The
+top is routed to GDS with no DRC, LVS or antenna violation, meets setup,
+hold, slew, load, fanout and clock-slew limits in every mode and corner,
+and passes every sign-off check but one: its plain run gives SIGNOFF OPEN
+with the mutant check alone open (25 of 30 caught against a bar of 26),
+and its release run gives SIGNOFF FAIL on that check alone. Both benches
+pass with one output sample per beam per cycle. Of the project's own
+checks on that build, all pass but `edge-views`. Current density now
+passes: the top's worst supply element carries 51.3% of the LEF limit at
+1.25 times the peak workload current, against 70% (run O: 79.4%).
+`edge-views` fails by 0.7 ps on one port: the top's timing through the
+lane's views and flat timing agree within 10 ps on every lane port but
+lane 0's `cfg_rdata[16]`, where the views read its setup slack of 4.05 ns
+10.7 ps kinder, in the three slow sessions.
+Release 1.0 (commit 823f7d2) is kept below for its record.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message and
@@ -45,24 +46,26 @@ design over 10,000 cells does (`[decks] extra_rules = false` in
 closing build's top. On run N's GDS the extra decks ran in a run of their
 own for over three hours: seven of nine ended, and one of them marked one
 Metal3 shape under the minimum area (M3.d, 0.114 um2 at (609.2, 922.2)
-um); the other two had not ended when the work landed
-(`runs/rbs_top_closure.rst`, section 25). The lane's plain sign-off runs
-the extra decks and passes.
+um); the other two had not ended when that work landed
+(`runs/rbs_top_closure.rst`, section 25). On run O's GDS one part of the
+extra deck ended with 0 markers before the run was stopped, and on run P's
+GDS the extra decks were not run. The lane's plain sign-off runs the extra decks and
+passes.
 
 ## Targets and results
 
 The targets are the specification's, but for the lane-edge row, which is
-the project's own check. Every figure below is from run O, whose stages
-were made from the inputs of commit 7811180, and its sign-off runs
-(`runs/rbs_top_closure.rst` sections 21 to 25), and from the project's own
+the project's own check. Every figure below is from run P, whose stages
+all have the inputs of commit 7309b01, and its sign-off runs
+(`runs/rbs_top_closure.rst` sections 26 to 30), and from the project's own
 checks on the same build.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Core clock, lane | 8.51 ns | setup +0.189 ns, hold +0.055 ns, every mode and corner |
-| Core clock, top | 8.51 ns | setup +0.093 ns, hold +0.053 ns, every mode and corner |
-| Core clock, flat across the hierarchy | 8.51 ns | setup +0.093 ns, hold +0.053 ns (fast), every mode |
-| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | met: at most 9.3 ps (setup, slow) over all 616 lane ports, every mode and corner; worst hold across an edge +0.053 ns both ways |
+| Core clock, top | 8.51 ns | setup +0.082 ns, hold +0.053 ns, every mode and corner |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.082 ns (slow), hold +0.053 ns (fast), every mode |
+| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | **not met** by 0.7 ps: at most 10.7 ps (setup, slow, lane 0's `cfg_rdata[16]`, 4.05 ns of slack) over all 616 lane ports; every other port within 10 ps; worst hold across an edge +0.062 ns both ways (run O: at most 9.3 ps) |
 | Lane latency, port to port | at most 13 cycles | 8 cycles (lane bench `workload`) |
 | Latency spread over slots | 0 | 0 |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
@@ -70,68 +73,60 @@ checks on the same build.
 | Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 |
 | Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 |
 | Channels between lanes | at most 30 um | 30 um, floorplan check passes |
-| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.866% (VSS; VDD 0.751%); 1.21% summed at 1.25 times (lane and top added, then scaled), against 2% |
-| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | **not met**: lane worst 26.6%; top worst 79.4% on two VSS Metal1 elements at (2,910.8, 1,028.2) um, beside a wire buffer among the BIST status registers (run N: 48.6%) |
+| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.817% (VSS; VDD 0.793%); 1.15% summed at 1.25 times (lane and top added, then scaled), against 2% |
+| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | met: lane worst 26.6%; top worst 51.3% on a VSS Metal1 element at (3,098.0, 1,027.7) um (run O: 79.4%) |
 | DRC, LVS, antennas | none | lane 0, clean, 0; top 0 markers on the main decks, clean, 0 |
-| Clock-pin slew at typical | at most 150 ps | lane 50.3 ps, top 51.1 ps |
+| Clock-pin slew at typical | at most 150 ps | lane 50.3 ps, top 51.4 ps |
 | Global route overflow, top | 0 | 0 |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) |
 | BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught |
 | Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 |
-| Power at peak workload | (plan estimate 185 mW) | lane 40.05 mW, top 244.06 mW with the lanes |
+| Power at peak workload | (plan estimate 185 mW) | lane 40.05 mW, top 244.02 mW with the lanes |
 
-## Closing build: run O
+## Closing build: run P
 
-Run O began with `make signoff SIGNOFF_RECORD=--record` in a fresh clone
-of commit 80fa2f1 whose build folder was empty. The commits that landed
-while it ran went into the clone between stages, each stage ran from the
-commit in force when it started, and the stage stamps, which hash each
-stage's inputs, remade only what a commit changed: the lane from
-synthesis to routing at 80fa2f1, its final step and views at bc9ff66, the
-top from synthesis at af59ea0, its clock tree at 7219abf and its global
-route, routing and sign-off at 7811180. Every stage's inputs in the
-finished build are those of commit 7811180, and the project's checks ran
-at commit 5ca3da7, which changes only the `edge-views` check
-(`runs/rbs_top_closure.rst`, sections 21 to 25).
+Run P was built in a fresh clone whose build folder began empty, at 8
+threads a flow. The lane (synthesis to views) and the top (synthesis to
+routing) were made at commit 312d5d4 and came out byte for byte as in run
+O. Commits b4019ff and 7309b01, which change only the top's global-route
+stage, then went into the clone, and `make signoff SIGNOFF_RECORD=--record`
+made the top again from that stage and judged both levels; its stage
+stamps, which hash each stage's inputs, left every other stage as it was.
+Every stage's inputs in the finished build are those of commit 7309b01
+(`runs/rbs_top_closure.rst`, section 27).
 
 | Level | Plain run | `--release` run |
 |---|---|---|
 | `rbs_lane` | SIGNOFF PASS | SIGNOFF PASS |
 | `rbs_top` | SIGNOFF OPEN (open: mutants; 28 checks passed) | SIGNOFF FAIL (failed: mutants; 29 checks passed) |
 
-Against run N (commit 62a3a96, sections 17 to 20), run O changes:
-
-- the lane's clock pin drives one `sg13g2_buf_16` beside it, so that its
-  view carries the port wire inside its latency (17.8 fF at the pin in the
-  slow view, where run N's lumped 130.5 fF of resistive wire);
-- the lane views characterize their checks at data slews 0.2 ns apart,
-  and a check that `mbist_mode` blocks carries `when : "!mbist_mode"`;
-- in shift the constraints hold `core_rst_n` at 1, as the tester does
-  (design review S8);
-- each top clock gate whose tree lies beyond the tree's buffer distance
-  drives it through a buffer, which took the worst clock-pin slew from
-  120 ps to 51 ps, and the top's global-route stage repairs hold once more
-  after its last design repair;
-- flat timing reads one SPEF of the whole design, stitched so that nets
-  across a lane's edge keep both their wires, and the `edge-views` views
-  session refers the port budgets to the same pin as sign-off.
+Against run O (commit 7811180, sections 21 to 25), run P changes one
+thing: at the end of the top's global-route stage, each buffer or inverter
+of drive 8 or 16 that shares a stretch of rail with two or more clock
+buffers moves to the nearest free site in a row off that rail
+(`flow/rbs_top/rail_spread.tcl`; 65 cells). In run O four clock buffers
+and two long-wire buffers shared 32 um of one VSS rail, and the IR
+solver put their current through one pin finger of a clock buffer, 79.4%
+of the LEF limit; the rail beside it read 46.9% (section 26). In run P the
+top's worst supply element reads 51.3%. The global-route estimate, the
+sign-off slacks, the power and the placed cells are as in run O or within
+0.012 ns and 0.04 mW of it.
 
 The row still standing in `signoff/pending` is the mutant check: 25 of 30
 against a bar of 26, where three survivors need a faulty memory, which the
 kit's SRAM models never are, and two are argued unobservable at the ports
 (`runs/function.rst`).
 
-Of the project's own checks on run O, these pass: model tests, reset
+Of the project's own checks on run P, these pass: model tests, reset
 simulations, macro reset, scan shift, BIST on the final netlist, flat
-timing in every mode and corner (setup +0.093 ns slow, hold +0.053 ns
-fast), `edge-views` in every mode and corner, and the floorplan checks of
-both levels. Current density fails on the top: two VSS Metal1 elements at
-(2,910.7 to 2,910.9, 1,027.7 to 1,028.7) um carry 0.206 mA at 1.25 times
-the peak workload current, 79.4% of the LEF limit against 70%, beside a
-long-wire buffer (`sg13g2_buf_8`) among the BIST status registers. Run N's
-top had 48.6% at worst; the layout changed with the new placement, and the
-element was not repaired.
+timing in every mode and corner (setup +0.082 ns slow, hold +0.053 ns
+fast), current density on both levels and the floorplan checks of both
+levels. `edge-views` fails on one port check in each slow session: lane
+0's `cfg_rdata[16]`, whose setup slack the views read 10.7 ps kinder than
+flat timing, against a tolerance of 10 ps (run O's worst port: 9.3 ps).
+That top net was routed again in run P; the cause of the difference was
+not read (`runs/rbs_top_closure.rst`, section 29).
 
 ## Release 1.0
 
@@ -167,7 +162,9 @@ but the mutant row):
 
 The repair stage on the routed database (`flow/rbs_top/eco.tcl`) is in the
 flow, but its full reroute made timing worse on runs J, K and the release
-build, so it kept nothing; in runs M and N it found nothing to repair.
+build, so it kept nothing; in runs M to P it found nothing to repair. A trial
+that moved cells there and routed every signal net again read setup
+-1.056 ns and was not kept (`runs/rbs_top_closure.rst`, section 26).
 
 ## Tools
 
