@@ -63,12 +63,12 @@ TOP_synth_INPUTS     = $(TOP_RTL) design.json constraints/rbs_top.sdc $(TOP_LANE
 TOP_floorplan_INPUTS = $(addprefix flow/rbs_top/,scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl pdn_post.tcl parasitics.tcl) \
                        $(addprefix flow/common/,scan.tcl tracks.tcl) flow/rbs_top/fastroute.tcl $(TOP_LANE_NAMES) \
                        $(TOP_SETTINGS)Floorplan "$(TOP_SETTINGS)Power grid" $(TOP_SETTINGS)Scan
-TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_order.txt read_registers.tcl place_checks.tcl resize_pre.tcl) \
+TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_order.txt read_registers.tcl place_checks.tcl resize_pre.tcl lane_outputs.tcl) \
                        $(addprefix flow/common/,scan.tcl checks.tcl) \
                        $(TOP_SETTINGS)Scan "$(TOP_SETTINGS)Pins and placement"
 TOP_cts_INPUTS       = $(addprefix flow/rbs_top/,cts_pre.tcl cts_post.tcl) constraints/rbs_top.sdc \
                        "$(TOP_SETTINGS)Clock tree"
-TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/antenna_diodes.tcl flow/rbs_top/grt_post.tcl flow/rbs_top/grt_gate.tcl flow/rbs_top/rail_spread.tcl \
+TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/antenna_diodes.tcl flow/rbs_top/grt_post.tcl flow/rbs_top/grt_gate.tcl flow/rbs_top/rail_spread.tcl flow/rbs_top/lane_outputs.tcl \
                        $(TOP_SETTINGS)Routing
 TOP_route_INPUTS     = $(TOP_SETTINGS)Routing
 TOP_eco_INPUTS       = flow/rbs_top/eco.tcl

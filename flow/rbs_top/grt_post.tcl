@@ -88,6 +88,11 @@ if {$astray} {
   utl::error FLW 974 "$astray cells moved off the rails of clock buffers are no longer where they were put."
 }
 
+# Every lane output must still reach its top loads within the reach that
+# the placement stage gave it (lane_outputs.tcl).
+source $::env(TOP_FLOW)/lane_outputs.tcl
+lane_outputs_check $block
+
 source $::env(TOP_FLOW)/grt_gate.tcl
 grt_timing_gate
 
