@@ -61,8 +61,26 @@ foreach move $moves {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_rail_spread.rpt
 
-# The new nets may break the antenna rule like any other.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# The new nets may break the antenna rule like any other, and the diodes
+# that its repair adds are loads: on the first build with lane output
+# buffers (lane_outputs.tcl), two diodes on the net of a long-wire buffer
+# that drove 8 gates gave it a fanout of 10, and the stage stopped below.
+# A round of antenna repair that leaves a slew, load or fanout violation is
+# followed by one more repair of the design and another of antennas, for
+# up to three rounds; the check below judges the last.
+for {set round 1} {1} {incr round} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  estimate_parasitics -global_routing
+  lassign [grt_post_violations] slew cap fanout
+  if {$slew + $cap + $fanout == 0 || $round == 3} {
+    break
+  }
+  utl::info FLW 983 "Antenna round $round left $slew slew, $cap load and $fanout fanout violations; the design is repaired again."
+  global_route -start_incremental
+  repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_$round.rpt
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_last.log
 
