@@ -68,7 +68,7 @@ TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_or
                        $(TOP_SETTINGS)Scan "$(TOP_SETTINGS)Pins and placement"
 TOP_cts_INPUTS       = $(addprefix flow/rbs_top/,cts_pre.tcl cts_post.tcl) constraints/rbs_top.sdc \
                        "$(TOP_SETTINGS)Clock tree"
-TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/antenna_diodes.tcl flow/rbs_top/grt_post.tcl flow/rbs_top/grt_gate.tcl flow/rbs_top/rail_spread.tcl flow/rbs_top/lane_outputs.tcl \
+TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/antenna_diodes.tcl flow/rbs_top/grt_post.tcl flow/rbs_top/grt_gate.tcl flow/rbs_top/rail_spread.tcl flow/rbs_top/lane_outputs.tcl flow/rbs_top/weak_drivers.tcl \
                        $(TOP_SETTINGS)Routing
 TOP_route_INPUTS     = $(TOP_SETTINGS)Routing
 TOP_eco_INPUTS       = flow/rbs_top/eco.tcl

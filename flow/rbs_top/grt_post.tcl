@@ -18,6 +18,15 @@ set_max_fanout 8 [current_design]
 
 estimate_parasitics -global_routing
 
+# Slow drivers on near-critical paths get a buffer first (weak_drivers.tcl),
+# so that the repair below sees them.
+source $::env(TOP_FLOW)/weak_drivers.tcl
+global_route -start_incremental
+weak_drivers_buffer [ord::get_db_block]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_weak_drivers.rpt
+estimate_parasitics -global_routing
+
 proc grt_post_violations {} {
   set slew   [sta::max_slew_violation_count]
   set cap    [sta::max_capacitance_violation_count]
