@@ -161,11 +161,11 @@ constraints in all these builds; pin positions and layer use of runs M, N
 and O were not compared with those given here.
 
 Run P (closure record, sections 26 to 30), whose stages' inputs are those
-of commit 7309b01, is now the closing build, and ``make handoff`` wrote
-its views. Its lane is byte for byte run O's. Its top differs from run O's
-in 65 buffers and inverters of drive 8 or 16 moved off the rails that
-clock buffers share, at the end of the global-route stage. Its figures
-that differ from run O's, from its sign-off runs, are:
+of commit 7309b01, was the closing build before run Q. Its lane is byte for
+byte run O's. Its top differs from run O's in 65 buffers and inverters of
+drive 8 or 16 moved off the rails that clock buffers share, at the end of
+the global-route stage. Its figures that differ from run O's, from its
+sign-off runs, are:
 
 - top setup +0.082 ns (func, slow) and hold +0.053 ns (fast), in sign-off
   and in flat timing;
@@ -173,14 +173,36 @@ that differ from run O's, from its sign-off runs, are:
 - static drop 0.817% on VSS and 0.793% on VDD, power 244.0 mW at peak
   workload.
 
-The clock arrivals and port skews above were not read again on run P.
+Run Q (closure record, sections 31 to 36), whose stages' inputs are those
+of commit 67ab9b9, is now the closing build, and ``make handoff`` wrote
+its views in the same make run. Its lane is byte for byte run P's. Its top
+was placed and routed again: each lane output whose top loads lay more
+than 50 um from its pin has an ``sg13g2_buf_4`` 5 um outside the lane's
+edge at that pin (128 of 324 outputs), and 12 slow drivers on
+near-critical paths have a buffer at their outputs. Its figures, from its
+sign-off runs and the project's checks, are:
+
+- top setup +0.702 ns (func and mbist, slow, the budget from ``in3_valid``
+  into lane 3) and hold +0.055 ns (fast); flat timing setup +0.549 ns
+  (inside the lanes) and hold +0.054 ns;
+- worst clock pin slew 54.7 ps at the typical corner;
+- static drop 0.904% on VSS and 0.798% on VDD, power 244.1 mW at peak
+  workload;
+- standard-cell area 425,301 um2.
+
+The clock arrivals and port skews above were not read again on run P or
+run Q.
 
 The top's own timing reads the lane's views, which agreed with flat timing
 within 9.3 ps on every lane port, in every mode and at both corners, in
-run O (closure record, section 24). In run P they agree within 10 ps on
-every lane port but lane 0's ``cfg_rdata[16]``, where the views read its
-setup slack (4.05 ns at the slow corner) 10.7 ps kinder than flat timing
-(section 29). The lane's clock pin drives one
+run O (closure record, section 24). In run P lane 0's ``cfg_rdata[16]``
+parted by 10.7 ps: the view gives an output's delay and slew into a
+lumped load, and that output drove 460 um of top wire before its first
+top cell. In run Q, with the buffers at the lane outputs, every lane port
+agrees within 4.0 ps (section 35). A chip that places these lanes should
+keep each lane output's first cell as near its pin, within 50 um, or its
+timing through the views will part from flat timing in the same way.
+The lane's clock pin drives one
 ``sg13g2_buf_16`` beside it, so its view carries the lane's whole clock
 wire in its latency. A chip that times the lanes through these views
 should refer its port budgets to the same registers as flat timing: the

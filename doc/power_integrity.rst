@@ -29,13 +29,14 @@ power (1.6% at the workload's own power) is shared as 0.5% for the lane and
 
 Every figure below is from run N, commit 62a3a96, which ``make signoff``
 built from an empty build folder and judged in a fresh clone. The closing
-build is now run P (top closure record, sections 26 to 30), whose
+build is now run Q (top closure record, sections 31 to 36), whose
 datasheet was not regenerated here: its power is 40.05 mW a lane and
-244.02 mW for the top, its static drop 0.104% in the lane and 0.817% on
-VSS and 0.793% on VDD in the top (1.152% and 1.122% with the lane's at
+244.13 mW for the top, its static drop 0.104% in the lane and 0.904% on
+VSS and 0.798% on VDD in the top (1.260% and 1.128% with the lane's at
 1.25 times), and its current density check passes, with the top's worst
-element a VSS Metal1 piece at 51.3% of the LEF limit (section 30 of that
-record). Run O's check had failed at 79.4% on two VSS Metal1 elements
+element a VSS Metal1 piece at 50.2% of the LEF limit (section 36 of that
+record). Run P's figures were 244.02 mW, 0.817% and 0.793%, and 51.3%.
+Run O's check had failed at 79.4% on two VSS Metal1 elements
 beside a cluster of clock buffers (sections 25 and 26), where run N's
 worst was 48.6%. "Lane run N, commit 62a3a96" is the lane's whole sign-off run in
 that build and "run N, commit 62a3a96" is the top's. In the top's run each lane counts with

@@ -63,6 +63,15 @@ top_grt_P1      b4019ff rbs_top   global route --       --      --       --    -
 top_grt_P       7309b01 rbs_top   global route +0.258   --      +0.100   0     --           --
 top_eco_P       7309b01 rbs_top   repair stage +0.082   --      +0.053   --    --           --
 top_route_P     7309b01 rbs_top   sign-off     +0.082   0.000   +0.053   0     0            423,864
+top_grt_Q1      93f3b09 rbs_top   global route --       --      --       --    --           --
+top_grt_Q2      23b0e6d rbs_top   global route +0.069   --      +0.100   0     --           --
+top_eco_Q2      23b0e6d rbs_top   repair stage -0.269   -0.269  +0.060   --    --           --
+top_route_Q2    23b0e6d rbs_top   sign-off     -0.269   --      +0.060   0     0            425,110
+top_eco_Q_weak  trial   rbs_top   repair stage --       --      --       --    --           --
+lane_signoff_Q  67ab9b9 rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
+top_grt_Q       67ab9b9 rbs_top   global route +0.288   --      +0.100   0     --           --
+top_eco_Q       67ab9b9 rbs_top   repair stage +0.779   --      +0.055   --    --           --
+top_route_Q     67ab9b9 rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -80,7 +89,15 @@ O's routed top, with the moves of ``rail_spread.tcl`` made there and every
 signal net routed again; the stage did not keep it (closure record,
 section 26). Run ``top_grt_P1`` stopped on a script error before its
 gate. Run P's lane rows come from the lane stages made at 312d5d4, whose
-inputs 7309b01 does not change.
+inputs 7309b01 does not change; so do run Q's.
+Run ``top_grt_Q1`` stopped on the stage's fanout gate after its antenna
+repair. Run ``top_route_Q2`` is the plain sign-off of run Q's first build,
+whose figure line gives the cell area to five digits; its repair stage
+rerouted every net and read -1.080 ns, which it did not keep. The
+``top_eco_Q_weak`` row is a trial, not committed, of a repair on the
+extracted timing on a copy of that routed top; detailed routing stopped
+(DRT-1010, then DRT-1231) and gave no figure (closure record, section 32).
+
 Run N's rows come from one build in which every stage of both levels was
 made at commit 62a3a96 (closure record, sections 17 to 20).
 The ``top_eco_rel`` row is the repair stage's full reroute within the

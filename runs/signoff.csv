@@ -21,16 +21,16 @@ rbs_top,bench_power_start_ns,239791
 rbs_top,bench_samples_per_cycle,1
 rbs_top,bench_traffic_end_ns,323231
 rbs_top,bench_traffic_start_ns,235190
-rbs_top,cell_area_um2,423864
+rbs_top,cell_area_um2,425301
 rbs_top,core_area_um2,7.70109e+06
 rbs_top,die_area_um2,8.0864e+06
 rbs_top,excepted_endpoints,1035
 rbs_top,exceptions,21
-rbs_top,hold_slack_ns,0.053375
+rbs_top,hold_slack_ns,0.054675
 rbs_top,max_delays_ns,8.5
 rbs_top,period_ns,8.51
-rbs_top,power_mw,244.021
-rbs_top,setup_slack_ns,0.081828
+rbs_top,power_mw,244.127
+rbs_top,setup_slack_ns,0.701621
 rbs_top,synth_cells,21110
 rbs_top,timed_endpoints,19703
-rbs_top,wire_length_um,2.83282e+06
+rbs_top,wire_length_um,2.84032e+06

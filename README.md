@@ -13,24 +13,23 @@ instances in all.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. The closing build, run P, was built in
-one build folder that began empty, and every stage of both levels has the
-inputs of commit 7309b01 (`runs/rbs_top_closure.rst`, sections 26 to 30).
-It was judged by the sign-off runs and the project's checks of `make
-signoff`. The lane gives SIGNOFF PASS in its plain and its release run. The
-top is routed to GDS with no DRC, LVS or antenna violation, meets setup,
-hold, slew, load, fanout and clock-slew limits in every mode and corner,
-and passes every sign-off check but one: its plain run gives SIGNOFF OPEN
-with the mutant check alone open (25 of 30 caught against a bar of 26),
-and its release run gives SIGNOFF FAIL on that check alone. Both benches
-pass with one output sample per beam per cycle. Of the project's own
-checks on that build, all pass but `edge-views`. Current density now
-passes: the top's worst supply element carries 51.3% of the LEF limit at
-1.25 times the peak workload current, against 70% (run O: 79.4%).
-`edge-views` fails by 0.7 ps on one port: the top's timing through the
-lane's views and flat timing agree within 10 ps on every lane port but
-lane 0's `cfg_rdata[16]`, where the views read its setup slack of 4.05 ns
-10.7 ps kinder, in the three slow sessions.
+The design is **not signed off**. The closing build, run Q, was built in
+one clone whose build folder began as a copy of run P's; the stage stamps,
+which hash each stage's inputs, made the top again from its placement
+stage on, and every stage of both levels has the inputs of commit 67ab9b9
+(`runs/rbs_top_closure.rst`, sections 31 to 36). It was judged by the
+sign-off runs and the project's checks of `make signoff`. The lane gives
+SIGNOFF PASS in its plain and its release run. The top is routed to GDS
+with no DRC (main decks), LVS or antenna violation, meets setup, hold,
+slew, load, fanout and clock-slew limits in every mode and corner, and
+passes every sign-off check but one: its plain run gives SIGNOFF OPEN with
+the mutant check alone open (25 of 30 caught against a bar of 26), and its
+release run gives SIGNOFF FAIL on that check alone. Both benches pass with
+one output sample per beam per cycle. Every one of the project's own
+checks passes on that build, `edge-views` included: the top's timing
+through the lane's views and flat timing now agree within 4.0 ps on every
+lane port (run P: 10.7 ps), since each lane output whose top loads lay
+more than 50 um away gets a buffer at its pin.
 Release 1.0 (commit 823f7d2) is kept below for its record.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
@@ -49,23 +48,24 @@ Metal3 shape under the minimum area (M3.d, 0.114 um2 at (609.2, 922.2)
 um); the other two had not ended when that work landed
 (`runs/rbs_top_closure.rst`, section 25). On run O's GDS one part of the
 extra deck ended with 0 markers before the run was stopped, and on run P's
-GDS the extra decks were not run. The lane's plain sign-off runs the extra decks and
-passes.
+GDS the extra decks were not run. On run Q's GDS they ran in a run of
+their own beside its sign-off; by 06:46 UTC the wells, front-end and back-end decks and three of the six parts of the extra deck had ended with 0 markers, and the other three parts were still running (section 36). The lane's plain
+sign-off runs the extra decks and passes.
 
 ## Targets and results
 
 The targets are the specification's, but for the lane-edge row, which is
-the project's own check. Every figure below is from run P, whose stages
-all have the inputs of commit 7309b01, and its sign-off runs
-(`runs/rbs_top_closure.rst` sections 26 to 30), and from the project's own
+the project's own check. Every figure below is from run Q, whose stages
+all have the inputs of commit 67ab9b9, and its sign-off runs
+(`runs/rbs_top_closure.rst` sections 31 to 36), and from the project's own
 checks on the same build.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Core clock, lane | 8.51 ns | setup +0.189 ns, hold +0.055 ns, every mode and corner |
-| Core clock, top | 8.51 ns | setup +0.082 ns, hold +0.053 ns, every mode and corner |
-| Core clock, flat across the hierarchy | 8.51 ns | setup +0.082 ns (slow), hold +0.053 ns (fast), every mode |
-| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | **not met** by 0.7 ps: at most 10.7 ps (setup, slow, lane 0's `cfg_rdata[16]`, 4.05 ns of slack) over all 616 lane ports; every other port within 10 ps; worst hold across an edge +0.062 ns both ways (run O: at most 9.3 ps) |
+| Core clock, top | 8.51 ns | setup +0.702 ns, hold +0.055 ns, every mode and corner |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.549 ns (slow), hold +0.054 ns (fast), every mode |
+| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | met: at most 4.0 ps over all 616 lane ports (hold, slow); worst hold across an edge +0.0545 ns flat, +0.0547 ns through the views (run P: 10.7 ps, not met) |
 | Lane latency, port to port | at most 13 cycles | 8 cycles (lane bench `workload`) |
 | Latency spread over slots | 0 | 0 |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
@@ -73,60 +73,71 @@ checks on the same build.
 | Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 |
 | Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 |
 | Channels between lanes | at most 30 um | 30 um, floorplan check passes |
-| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.817% (VSS; VDD 0.793%); 1.15% summed at 1.25 times (lane and top added, then scaled), against 2% |
-| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | met: lane worst 26.6%; top worst 51.3% on a VSS Metal1 element at (3,098.0, 1,027.7) um (run O: 79.4%) |
+| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.904% (VSS; VDD 0.798%); 1.26% summed at 1.25 times (lane and top added, then scaled), against 2% |
+| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | met: lane worst 26.6%; top worst 50.2% on a VSS Metal1 element at (2,619.1, 1,027.7) um |
 | DRC, LVS, antennas | none | lane 0, clean, 0; top 0 markers on the main decks, clean, 0 |
-| Clock-pin slew at typical | at most 150 ps | lane 50.3 ps, top 51.4 ps |
+| Clock-pin slew at typical | at most 150 ps | lane 50.3 ps, top 54.7 ps |
 | Global route overflow, top | 0 | 0 |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) |
 | BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught |
 | Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 |
-| Power at peak workload | (plan estimate 185 mW) | lane 40.05 mW, top 244.02 mW with the lanes |
+| Power at peak workload | (plan estimate 185 mW) | lane 40.05 mW, top 244.13 mW with the lanes |
 
-## Closing build: run P
+## Closing build: run Q
 
-Run P was built in a fresh clone whose build folder began empty, at 8
-threads a flow. The lane (synthesis to views) and the top (synthesis to
-routing) were made at commit 312d5d4 and came out byte for byte as in run
-O. Commits b4019ff and 7309b01, which change only the top's global-route
-stage, then went into the clone, and `make signoff SIGNOFF_RECORD=--record`
-made the top again from that stage and judged both levels; its stage
-stamps, which hash each stage's inputs, left every other stage as it was.
-Every stage's inputs in the finished build are those of commit 7309b01
-(`runs/rbs_top_closure.rst`, section 27).
+Run Q was built in a fresh clone at 8 threads a flow, its build folder a
+copy of run P's (`runs/rbs_top_closure.rst`, sections 32 and 33). `make
+signoff SIGNOFF_RECORD=--record` made the top again from its placement
+stage and judged both levels; the stamps left the lane and the top's
+synthesis and floorplan as run P made them, at inputs that no later commit
+changes. The first build, at commit 23b0e6d, met the lane-edge check but
+missed setup by 0.269 ns at one endpoint on the routed top; commit 67ab9b9
+changes only the top's global-route stage, and the make run made the top
+again from that stage.
 
 | Level | Plain run | `--release` run |
 |---|---|---|
 | `rbs_lane` | SIGNOFF PASS | SIGNOFF PASS |
 | `rbs_top` | SIGNOFF OPEN (open: mutants; 28 checks passed) | SIGNOFF FAIL (failed: mutants; 29 checks passed) |
 
-Against run O (commit 7811180, sections 21 to 25), run P changes one
-thing: at the end of the top's global-route stage, each buffer or inverter
-of drive 8 or 16 that shares a stretch of rail with two or more clock
-buffers moves to the nearest free site in a row off that rail
-(`flow/rbs_top/rail_spread.tcl`; 65 cells). In run O four clock buffers
-and two long-wire buffers shared 32 um of one VSS rail, and the IR
-solver put their current through one pin finger of a clock buffer, 79.4%
-of the LEF limit; the rail beside it read 46.9% (section 26). In run P the
-top's worst supply element reads 51.3%. The global-route estimate, the
-sign-off slacks, the power and the placed cells are as in run O or within
-0.012 ns and 0.04 mW of it.
+Against run P (commit 7309b01, sections 26 to 30), run Q changes three
+things in the top's flow:
+
+- **Lane outputs** (`flow/rbs_top/lane_outputs.tcl`, commit 93f3b09). The
+  lane's view gives each output's delay and slew into a lumped load, and
+  in run P the view and flat timing parted in step with the length of top
+  wire from a lane output to its first top cell: at most 2.8 ps within
+  50 um, up to 10.7 ps at 460 um, where a lane's `sg13g2_buf_1` drove
+  0.19 pF with a 1.2 ns slew (section 31). Ahead of the placement stage's
+  repair, each lane output with a top load beyond 50 um gets an
+  `sg13g2_buf_4` at its pin (128 of 324), and the global-route stage
+  stops if any lane output still reaches further.
+- **Antenna rounds** (`grt_post.tcl`, commit 23b0e6d). An antenna round
+  that leaves a slew, load or fanout miss is followed by one more design
+  repair: in the first build two diodes had pushed a net to a fanout of 10.
+- **Slow drivers on near-critical paths** (`flow/rbs_top/weak_drivers.tcl`,
+  commit 67ab9b9). In the first build one endpoint read -0.269 ns on the
+  routed extraction and +0.32 ns on the global-route estimate; its path ran
+  gates of drive 1 and 2 into long wires with slews up to 1.54 ns, and the
+  worst wire's extracted capacitance was 42% over its estimate. The
+  repair stage works on the estimate and could not mend it, and a repair on
+  the extracted timing stopped in detailed routing (section 32). The
+  global-route stage now gives every driver with an output slew over
+  0.75 ns on a path under 0.8 ns of slack a buffer at its pin (12 drivers);
+  the routed top then read +0.779 ns in the repair stage and +0.702 ns in
+  sign-off.
 
 The row still standing in `signoff/pending` is the mutant check: 25 of 30
 against a bar of 26, where three survivors need a faulty memory, which the
 kit's SRAM models never are, and two are argued unobservable at the ports
 (`runs/function.rst`).
 
-Of the project's own checks on run P, these pass: model tests, reset
+Of the project's own checks on run Q, all pass: model tests, reset
 simulations, macro reset, scan shift, BIST on the final netlist, flat
-timing in every mode and corner (setup +0.082 ns slow, hold +0.053 ns
-fast), current density on both levels and the floorplan checks of both
-levels. `edge-views` fails on one port check in each slow session: lane
-0's `cfg_rdata[16]`, whose setup slack the views read 10.7 ps kinder than
-flat timing, against a tolerance of 10 ps (run O's worst port: 9.3 ps).
-That top net was routed again in run P; the cause of the difference was
-not read (`runs/rbs_top_closure.rst`, section 29).
+timing in every mode and corner (setup +0.549 ns slow, hold +0.054 ns
+fast), `edge-views` (every lane port within 4.0 ps), current density on
+both levels (top worst 50.2%) and the floorplan checks of both levels.
 
 ## Release 1.0
 
