@@ -138,8 +138,8 @@ runs, are:
   a register on ``hclk`` (section 4.3).
 
 Run O (closure record, sections 21 to 25), whose stages' inputs are those
-of commit 7811180, is the closing build, and ``make handoff`` wrote its
-views. Its lane has a buffer at its clock pin, its top a buffer after each
+of commit 7811180, was the closing build before run P, and ``make
+handoff`` wrote its views. Its lane has a buffer at its clock pin, its top a buffer after each
 clock gate whose tree lies beyond 100 um, and in shift the constraints hold
 ``core_rst_n`` at 1. Its figures that differ from run N's, from its
 sign-off runs, are:

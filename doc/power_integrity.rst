@@ -331,9 +331,10 @@ window, cycle counts and enable shares agree with sections 2.1 and 3.2.
 8 Closing build and release build
 =================================
 
-Run N, commit 62a3a96, is the closing build (closure record, sections 17
-to 20), with every stage of both levels made at that commit, and the tables
-and maps above are its own. Run M (commit 2cd128c, sections 13 to 16) gave
+Run N, commit 62a3a96, was the closing build when the tables and maps
+above were made (closure record, sections 17 to 20), with every stage of
+both levels made at that commit, and they are its own; the closing build is
+now run Q, whose figures the preamble gives. Run M (commit 2cd128c, sections 13 to 16) gave
 the same figures, from a report made with the run names ``run M, commit
 2cd128c`` and ``lane run M, commit 2cd128c``. The release build of commit
 823f7d2 (release 1.0) differs from them at the top alone; the lane's
