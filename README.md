@@ -49,7 +49,10 @@ um); the other two had not ended when that work landed
 (`runs/rbs_top_closure.rst`, section 25). On run O's GDS one part of the
 extra deck ended with 0 markers before the run was stopped, and on run P's
 GDS the extra decks were not run. On run Q's GDS they ran in a run of
-their own beside its sign-off; by 06:46 UTC the wells, front-end and back-end decks and three of the six parts of the extra deck had ended with 0 markers, and the other three parts were still running (section 36). The lane's plain
+their own beside its sign-off; the wells, front-end and back-end decks and four of the six parts of the
+extra deck ended with 0 markers, and the other two (part 0, with most of
+the front-end and fill rules, and part 4, the latch-up rules LU.c and
+LU.c1) had not ended after two hours and were stopped (section 36). The lane's plain
 sign-off runs the extra decks and passes.
 
 ## Targets and results
