@@ -18,9 +18,11 @@ gds = "$top_build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/rbs_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/rbs_sram_models.sv"]
 
 # The hardened lane, with the views that the lane flow writes
 [[macro]]
@@ -31,9 +33,11 @@ lib = { slow = "$lane_views/rbs_lane_slow.lib", fast = "$lane_views/rbs_lane_fas
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/rbs_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/rbs_sram_models.sv"]
 
 # ----------------------------------------------------------------------------
 # Netlist

@@ -1396,6 +1396,11 @@ module rbs_top_tb;
     for (int lane = 0; lane < LANES; lane++)
       write(lane_address(lane, CTRL), 32'h1);
     drain();
+
+    // BIST against faulty memories, once the traffic has drained: banks and
+    // coefficient memories, then the slot map and sine memories
+    bist_with_fault(4'h5);
+    bist_with_fault(4'hA);
   endtask
 
   task automatic run_refused();
@@ -1559,6 +1564,55 @@ module rbs_top_tb;
     $display("bubbles: lane 3 held at a frame start for %0d cycles", held);
   endtask
 
+  // A BIST run with the read data bit of every macro of the chosen types
+  // stuck at 1 (the SRAM models' fault, types as in rbs_sram_fault: banks,
+  // slot map, coefficient and sine memories). Every macro must finish, and
+  // exactly the macros of those types must fail (interface specification,
+  // section 5.3, macro numbers).
+  task automatic bist_with_fault(input logic [3:0] fault_types);
+    logic [3:0]  captured_ir;
+    logic [63:0] captured;
+    logic [31:0] status;
+    logic [16:0] expected;
+    int polls;
+
+    for (int macro = 0; macro < 17; macro++)
+      expected[macro] = macro < 8  ? fault_types[0] :
+                        macro == 8 ? fault_types[1] :
+                        macro < 13 ? fault_types[2] : fault_types[3];
+    rbs_sram_fault::stuck_read = fault_types;
+
+    u_tap.reset_logic();
+    u_tap.shift_ir(MBIST_CODE, captured_ir);
+    bist_stopping = 1'b1;
+    ready_exempt = 1'b1;
+    bist_scan(1'b1, 1'b0, captured);
+    repeat (24) @(posedge core_clk);
+    bist_strict = 1'b1;
+    repeat (11000) @(posedge core_clk);
+    polls = 0;
+    do begin
+      bist_scan(1'b1, 1'b0, captured);
+      polls++;
+      if (captured[17:1] != 17'h1FFFF)
+        repeat (2000) @(posedge core_clk);
+    end while (captured[17:1] != 17'h1FFFF && polls < 20);
+    $display("memory BIST with stuck read bits in types %01h: done %05h fail %05h (expected %05h) active %0b after %0d polls",
+             fault_types, captured[17:1], captured[34:18], expected, captured[0], polls);
+    if (captured[17:1] != 17'h1FFFF || captured[34:18] != expected || !captured[0])
+      fail($sformatf("memory BIST result done %05h fail %05h, expected fail %05h", captured[17:1],
+                     captured[34:18], expected));
+    bist_strict = 1'b0;
+    bist_scan(1'b0, 1'b0, captured);
+    repeat (40) @(posedge core_clk);
+    ready_exempt = 1'b0;
+    bist_stopping = 1'b0;
+    rbs_sram_fault::stuck_read = 4'h0;
+    wait_page_known(status);
+    if (status[19] || status[4] || status[12] || status[16])
+      fail($sformatf("MAPSTAT %08h after BIST", status));
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1584,6 +1638,7 @@ module rbs_top_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("skew=%d", skew));
+    rbs_sram_fault::stuck_read = 4'h0;
     vector_name = test_name == "skew" ? $sformatf("skew%0d", skew) : test_name;
     workload = test_name == "workload";
     scripted = workload || test_name == "carriers";
