@@ -316,7 +316,77 @@ Four lanes                       113.83     113.83       159.81
 Block                            143.09     197.45       243.43
 ================================ ========== ============ ==================
 
-5 Not checked
+5 Memory faults in BIST
+=======================
+
+The top's last mutant runs before this section (run Q, commit 67ab9b9)
+caught 25 of 30 over all modules against a bar of 26. Three survivors, the
+bank 0 March engine's fail term stuck at 0, lane 2's BIST done term
+inverted in its fail bit and lane 0's coefficient BIST write enable stuck
+at 1, act only on a miscompare in a BIST read, which the kit's fault-free
+SRAM models never give.
+
+Sign-off simulates a macro with the model that its ``[[macro]]`` entry
+names, and such a model may read a package of the bench.
+``tb/rbs_sram_models.sv`` gives the top's four SRAM types by the kit's
+macro names. Each passes every pin to the kit's behavioural core
+(``SRAM_1P_behavioral_bm_bist`` or ``SRAM_2P_behavioral_bm_bist``) with the
+macro's width and depth, and ORs read data bit 5 with a flag of its type
+in the package ``rbs_sram_fault``. With no flag set it is the kit's model,
+and every run passes on it as before. The ``bist`` run ends, once its
+traffic has drained, with two more BIST runs through the TAP: banks and
+coefficient memories faulty, then the slot map and sine memories. Each
+must finish on all 17 macros and report exactly the faulty ones, by the
+macro numbers of the interface specification, section 5.3. March C- reads
+both data backgrounds, so a bit stuck at 1 fails every read of 0.
+
+.. code-block:: text
+
+   memory BIST: done 1ffff fail 00000 active 1 after 1 polls
+   memory BIST with stuck read bits in types 5: done 1ffff fail 01eff (expected 01eff) active 1 after 1 polls
+   memory BIST with stuck read bits in types a: done 1ffff fail 1e100 (expected 1e100) active 1 after 1 polls
+
+A first form that ran the faulty BIST before the run's software reloads
+failed the run's scenario points and output frames, which follow the
+timing of the scripted traffic; the faulty runs were moved after the
+drain. The bench keeps its twelve runs, the most that sign-off allows.
+
+``signoff run signoff/rbs_top.toml --only design,bench,mutants -j 6`` on
+commit a7eb01c gave the following lines.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 47 s
+   FAIL  mutants      2 of 3 items passed, 354 s
+           fail pending/*: nothing fails under the pending row rbs_top:mutants: remove the row
+   all pass 90 % (at least 85), 27 of 30 caught
+   control pass 90 % (at least 70), 18 of 20 caught
+
+The bank 0 fail term and lane 2's done term are caught, and the pending row
+was removed. The survivors that remain are given in the following table.
+
+===== ======= ======================================================= ===================================
+No.   Draw    Mutant                                                  Reason
+===== ======= ======================================================= ===================================
+10    all     lane 3 tag valid register without reset                 cleared in reset before release
+11    all     lane 0 coefficient high-half gate, clock inverted       same word written, section 3
+27    all     lane 0 coefficient BIST write enable stuck at 1         not caught by a read fault
+96    control lane 3 ``out_valid``, BIST term stuck at 1              not seen at a port
+108   control configuration master, CORESTAT write error stuck at 0   refused by the AHB slave first
+===== ======= ======================================================= ===================================
+
+Survivor 27 holds the coefficient macro's BIST write enable at 1, while
+its read enable still follows the engine's write strobe, so every read of
+the March engine becomes a write-through: the kit's core model writes the
+engine's data bus into the cell and returns it as the read data. The
+engine drives the word that it expects on that bus during reads, since the
+mutant passes every run with fault-free models. A stuck read bit is ORed
+into that data as into a true read, so the faulty runs fail the same
+macros with and without the mutant. A fault held in the cells, which the
+write-through hides, would show it; the models fault only the read path.
+It stays a survivor, within the bar.
+
+6 Not checked
 =============
 
 Gate-level simulation, equivalence and every layout check were not part of

@@ -13,23 +13,20 @@ instances in all.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-The design is **not signed off**. The closing build, run Q, was built in
-one clone whose build folder began as a copy of run P's; the stage stamps,
-which hash each stage's inputs, made the top again from its placement
-stage on, and every stage of both levels has the inputs of commit 67ab9b9
-(`runs/rbs_top_closure.rst`, sections 31 to 36). It was judged by the
-sign-off runs and the project's checks of `make signoff`. The lane gives
-SIGNOFF PASS in its plain and its release run. The top is routed to GDS
-with no DRC (main decks), LVS or antenna violation, meets setup, hold,
-slew, load, fanout and clock-slew limits in every mode and corner, and
-passes every sign-off check but one: its plain run gives SIGNOFF OPEN with
-the mutant check alone open (25 of 30 caught against a bar of 26), and its
-release run gives SIGNOFF FAIL on that check alone. Both benches pass with
-one output sample per beam per cycle. Every one of the project's own
-checks passes on that build, `edge-views` included: the top's timing
-through the lane's views and flat timing now agree within 4.0 ps on every
-lane port (run P: 10.7 ps), since each lane output whose top loads lay
-more than 50 um away gets a buffer at its pin.
+Both levels are **signed off**: in the closing build, run R, every stage
+of both levels was made in one fresh clone whose build folder began empty,
+at commit a7eb01c, and `make signoff SIGNOFF_RECORD=--record` gave SIGNOFF
+PASS for `rbs_lane` and for `rbs_top`, in the plain run and in the
+`--release` run of each (`runs/rbs_top_closure.rst`, sections 37 and 38).
+The top is routed to GDS with no DRC (main decks), LVS or antenna
+violation, meets setup, hold, slew, load, fanout and clock-slew limits in
+every mode and corner, and its mutant check catches 27 of 30 against a bar
+of 26, since the bench's BIST now runs against SRAM models with a stuck
+read bit (`runs/function.rst`, section 5). Both benches pass with one output sample per beam per cycle.
+The top's timing through the lane's views and flat timing agree within
+4.0 ps on every lane port in run R,
+since each lane output whose top loads lay more than 50 um away gets a
+buffer at its pin.
 Release 1.0 (commit 823f7d2) is kept below for its record.
 
 The RTL is frozen at commit 9d347cf. A later RTL change needs a reason from
@@ -48,7 +45,7 @@ Metal3 shape under the minimum area (M3.d, 0.114 um2 at (609.2, 922.2)
 um); the other two had not ended when that work landed
 (`runs/rbs_top_closure.rst`, section 25). On run O's GDS one part of the
 extra deck ended with 0 markers before the run was stopped, and on run P's
-GDS the extra decks were not run. On run Q's GDS they ran in a run of
+GDS the extra decks were not run, nor on run R's. On run Q's GDS they ran in a run of
 their own beside its sign-off; the wells, front-end and back-end decks and four of the six parts of the
 extra deck ended with 0 markers, and the other two (part 0, with most of
 the front-end and fill rules, and part 4, the latch-up rules LU.c and
@@ -58,10 +55,11 @@ sign-off runs the extra decks and passes.
 ## Targets and results
 
 The targets are the specification's, but for the lane-edge row, which is
-the project's own check. Every figure below is from run Q, whose stages
-all have the inputs of commit 67ab9b9, and its sign-off runs
-(`runs/rbs_top_closure.rst` sections 31 to 36), and from the project's own
-checks on the same build.
+the project's own check. Every figure below is from run R (commit
+a7eb01c), its sign-off runs and the project's own checks on the same build
+(`runs/rbs_top_closure.rst`, sections 37 and 38), where run R gave the
+same figure as run Q to the last digit; the current density and power rows
+are run Q's (sections 34 to 36), whose stages have the same inputs.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -82,27 +80,37 @@ checks on the same build.
 | Clock-pin slew at typical | at most 150 ps | lane 50.3 ps, top 54.7 ps |
 | Global route overflow, top | 0 | 0 |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 25 of 30 / 18 of 20 (open) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 27 of 30 / 18 of 20 (run R) |
 | BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught |
 | Scan shift through every chain | every chain | all 20 chains of the top (16 through the lanes) and the lane's 4 |
 | Power at peak workload | (plan estimate 185 mW) | lane 40.05 mW, top 244.13 mW with the lanes |
 
-## Closing build: run Q
+## Closing build: run R
 
-Run Q was built in a fresh clone at 8 threads a flow, its build folder a
-copy of run P's (`runs/rbs_top_closure.rst`, sections 32 and 33). `make
-signoff SIGNOFF_RECORD=--record` made the top again from its placement
-stage and judged both levels; the stamps left the lane and the top's
-synthesis and floorplan as run P made them, at inputs that no later commit
-changes. The first build, at commit 23b0e6d, met the lane-edge check but
-missed setup by 0.269 ns at one endpoint on the routed top; commit 67ab9b9
-changes only the top's global-route stage, and the make run made the top
-again from that stage.
+Run R was built in a fresh clone at 8 threads a flow, its build folder
+empty, on a machine that had none of the earlier builds
+(`runs/rbs_top_closure.rst`, sections 37 and 38). `make lane-final
+lane-views` made the lane at commit 184a4b1, and `make signoff
+SIGNOFF_RECORD=--record` at commit a7eb01c, which changes no input of any
+stage, made the top from synthesis and judged both levels. Every timing,
+IR and power figure of both levels is run Q's to the last digit.
 
 | Level | Plain run | `--release` run |
 |---|---|---|
-| `rbs_lane` | SIGNOFF PASS | SIGNOFF PASS |
-| `rbs_top` | SIGNOFF OPEN (open: mutants; 28 checks passed) | SIGNOFF FAIL (failed: mutants; 29 checks passed) |
+| `rbs_lane` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| `rbs_top` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+
+Against run Q, run R adds one test and no design or flow change: the
+top's `bist` bench run ends with two BIST runs against SRAM models whose
+read data bit 5 sticks at 1 on the chosen macro types
+(`tb/rbs_sram_models.sv`, named as each SRAM's model in
+`signoff/rbs_top.toml`), and checks that exactly the faulty macros report
+fail. That caught two of the three survivors that needed a faulty memory,
+and the mutant check passed at 27 of 30; `signoff/pending` is empty and
+was removed.
+
+Run Q (commit 67ab9b9) was the first build with the flow that run R uses; its top gave
+SIGNOFF OPEN on the mutant check alone (25 of 30).
 
 Against run P (commit 7309b01, sections 26 to 30), run Q changes three
 things in the top's flow:
@@ -131,12 +139,7 @@ things in the top's flow:
   the routed top then read +0.779 ns in the repair stage and +0.702 ns in
   sign-off.
 
-The row still standing in `signoff/pending` is the mutant check: 25 of 30
-against a bar of 26, where three survivors need a faulty memory, which the
-kit's SRAM models never are, and two are argued unobservable at the ports
-(`runs/function.rst`).
-
-Of the project's own checks on run Q, all pass: model tests, reset
+Of the project's own checks on run Q, all pass, and on run R scan shift, BIST on the final netlist, flat timing, `edge-views` and the floorplan checks pass again with the same figures (section 38): model tests, reset
 simulations, macro reset, scan shift, BIST on the final netlist, flat
 timing in every mode and corner (setup +0.549 ns slow, hold +0.054 ns
 fast), `edge-views` (every lane port within 4.0 ps), current density on
