@@ -58,8 +58,7 @@ The targets are the specification's, but for the lane-edge row, which is
 the project's own check. Every figure below is from run R (commit
 a7eb01c), its sign-off runs and the project's own checks on the same build
 (`runs/rbs_top_closure.rst`, sections 37 and 38), where run R gave the
-same figure as run Q to the last digit; the current density and power rows
-are run Q's (sections 34 to 36), whose stages have the same inputs.
+same figure as run Q to the last digit.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -139,7 +138,7 @@ things in the top's flow:
   the routed top then read +0.779 ns in the repair stage and +0.702 ns in
   sign-off.
 
-Of the project's own checks on run Q, all pass, and on run R scan shift, BIST on the final netlist, flat timing, `edge-views` and the floorplan checks pass again with the same figures (section 38): model tests, reset
+Of the project's own checks on run Q, all pass, and on run R scan shift, BIST on the final netlist, flat timing, `edge-views`, current density and the floorplan checks pass again with the same figures (section 38): model tests, reset
 simulations, macro reset, scan shift, BIST on the final netlist, flat
 timing in every mode and corner (setup +0.549 ns slow, hold +0.054 ns
 fast), `edge-views` (every lane port within 4.0 ps), current density on
