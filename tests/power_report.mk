@@ -11,14 +11,15 @@ POWER_TOP_RUN     ?= top sign-off
 POWER_LANE_RUN    ?= lane sign-off
 POWER_LEF         ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 POWER_BUILD       ?= build/power_report
-POWER_TABLES      ?= doc/power
+POWER_TABLES      ?= $(POWER_BUILD)/tables
+POWER_DOC         := doc/power
 
 POWER_RUN_rbs_lane := $(SIGNOFF_LANE)
 POWER_RUN_rbs_top  := $(SIGNOFF_TOP)
 POWER_ODB_rbs_lane := $(POWER_LANE_ODB)
 POWER_ODB_rbs_top  := $(POWER_TOP_ODB)
 
-.PHONY: power-report power-report-tables
+.PHONY: power-report power-report-tables power-publish
 
 POWER_TABLES_COMMAND = $(PYTHON) tests/power_report/power_report.py \
   --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE) \
@@ -35,6 +36,15 @@ power-report: power-report-density-rbs_lane power-report-density-rbs_top \
 # Tables again from the density and geometry files already in POWER_BUILD
 power-report-tables:
 	$(POWER_TABLES_COMMAND)
+
+# The committed tables in doc/power name the build that made them, so they
+# are renewed only by this named step, from the density and geometry files
+# of the build in POWER_BUILD: make power-publish POWER_RUN='run S, commit
+# abc1234'. A sign-off run leaves the checkout as it found it.
+power-publish:
+	@test -n "$(POWER_RUN)" || { echo "power-publish: set POWER_RUN to the build's run and commit"; exit 1; }
+	$(MAKE) power-report-tables POWER_TABLES=$(POWER_DOC) \
+	  POWER_TOP_RUN='$(POWER_RUN), top sign-off' POWER_LANE_RUN='$(POWER_RUN), lane sign-off'
 
 # The density check exits 1 on a current over its margin, and the tables
 # still show that figure. A report that it could not finish has no verdict
