@@ -1,0 +1,82 @@
+.. ==========================================================================
+.. eco.rst                       Functional ECOs on the released top
+.. ==========================================================================
+
+=====================================
+Rebanding switch functional ECOs
+=====================================
+
+A functional ECO changes the released top without a respin. The released
+RTL, bench and flow scripts stay as they are, so that make rebuilds the
+release database exactly. The change is a patch in ``eco/`` that make
+applies to a copy of the sources under ``build/``, and a scripted flow
+stage that brings the patched logic into the release's routed top.
+
+1 ECO 1: output saturation flag
+===============================
+
+1.1 Function
+------------
+
+SATSTAT (byte address 0x0020, core domain) holds one sticky bit per output
+beam in bits [3:0]. Bit ``b`` is set when beam ``b`` produces a valid output
+sample whose I or Q part is clamped by ``sat10`` (section 3.5 of the
+interface specification), that is, when the rounded value lies above 511 or
+below -512. A rounded value of exactly 511 or -512 does not set it.
+Software clears a bit by writing 1 to it, and a write of 0 leaves it.
+Where a saturation and a clear of the same bit meet in one cycle, the bit
+stays set. A core reset clears the register. Reads return the four bits and
+zero above them. Transfers follow section 3.1 and resets section 5.1 of
+the interface specification, as for GAIN.
+
+1.2 RTL change
+--------------
+
+The patch touches four top modules.
+
+=================== ===========================================================
+Module              Change
+=================== ===========================================================
+rbs_beam_output     A flag register beside ``out_i`` and ``out_q``, set for a
+                    valid sample whose I or Q part clamps, so that it is valid
+                    exactly with ``out_valid``
+rbs_config_master   SATSTAT register (word 8), set by the four flags, cleared
+                    by a write of 1, set winning over clear, read through the
+                    existing answer mux, and one assertion per beam that a
+                    set is never lost
+rbs_ahb_slave       Word 8 accepted as a core register, read and write
+rbs_top             Four flag wires from the beam outputs to the
+                    configuration master
+=================== ===========================================================
+
+The release benches and model tests use 0x0020 as an unmapped address.
+The patch moves those probes to 0x0024, which stays unmapped.
+
+1.3 ECO stage
+-------------
+
+The stage starts from release 1.1's final top database and leaves the
+lanes, their views and their sign-off untouched.
+
+1. Synthesize the patched RTL with the top's own synthesis script.
+2. Compare the patched netlist with the release's synthesized netlist,
+   register by register, and list the registers that are new or whose
+   next-state function changed.
+3. Copy each listed register's fan-in cone, up to registers, ports, macro
+   and lane pins, from the patched netlist into the routed database under
+   new names. Register and port names match between the two netlists,
+   gate and net names do not.
+4. Reconnect the changed registers' D pins to their new cones, and remove
+   every gate left without a load.
+5. Place each new cell in free sites next to the cells it connects to,
+   with every start cell held in place.
+6. Give each new flop a scan flop of the release's type, stitched into the
+   nearest chain of its clock, and a clock leaf with room for it, or a
+   leaf buffer of its own.
+7. Repair slew, load and timing on the global routes, with start cells
+   held as they are so that only new cells are sized or buffered.
+8. Route the changed nets incrementally, run the antenna rounds, fill and
+   stream the GDS.
+
+The ECO has its own sign-off configuration with the top's locked limits
+and a frozen table whose start is release 1.1's final top database.
