@@ -15,6 +15,7 @@ all: ci
 -include flow/rbs_lane.mk
 -include flow/rbs_top.mk
 -include flow/handoff.mk
+-include flow/extra_decks.mk
 -include tests/checks.mk
 -include tests/macro_reset.mk
 -include tests/signoff_checks.mk
