@@ -37,9 +37,10 @@ The patch touches four top modules.
 =================== ===========================================================
 Module              Change
 =================== ===========================================================
-rbs_beam_output     A flag register beside ``out_i`` and ``out_q``, set for a
-                    valid sample whose I or Q part clamps, so that it is valid
-                    exactly with ``out_valid``
+rbs_beam_output     A flag register beside ``out_i`` and ``out_q``, loaded on
+                    exactly their load condition (``product_valid`` and not
+                    ``bist_mode``) with the clamp of the I or Q part, and an
+                    assertion that the flag implies ``out_valid``
 rbs_config_master   SATSTAT register (word 8), set by the four flags, cleared
                     by a write of 1, set winning over clear, read through the
                     existing answer mux, and one assertion per beam that a
@@ -49,8 +50,10 @@ rbs_top             Four flag wires from the beam outputs to the
                     configuration master
 =================== ===========================================================
 
-The release benches and model tests use 0x0020 as an unmapped address.
-The patch moves those probes to 0x0024, which stays unmapped.
+The reference model and its vector generator take the same register, so
+that the top bench's cases carry the expected SATSTAT values. The release
+benches and model tests use 0x0020 as an unmapped address. The patch moves
+those probes to 0x0024, which stays unmapped.
 
 1.3 ECO stage
 -------------
@@ -68,15 +71,24 @@ lanes, their views and their sign-off untouched.
    gate and net names do not.
 4. Reconnect the changed registers' D pins to their new cones, and remove
    every gate left without a load.
-5. Place each new cell in free sites next to the cells it connects to,
-   with every start cell held in place.
+5. Remove the filler cells, and place each new cell in free sites next to
+   the cells it connects to, with every start cell held in place.
 6. Give each new flop a scan flop of the release's type, stitched into the
    nearest chain of its clock, and a clock leaf with room for it, or a
    leaf buffer of its own.
-7. Repair slew, load and timing on the global routes, with start cells
-   held as they are so that only new cells are sized or buffered.
-8. Route the changed nets incrementally, run the antenna rounds, fill and
-   stream the GDS.
+7. Give each new gate that a lane output drives an antenna diode, by the
+   rule of the top's own diode step, since the lane's abstract carries no
+   antenna areas and no later check sees such a gate.
+8. Repair slew, load and timing on the global routes, with start cells
+   held as they are so that only new cells are sized or buffered, and
+   buffer slow drivers on near-critical new paths as the top's global-route
+   stage does. The copied cones include the read-back path into the
+   crossing's response register, whose extracted timing has read worse
+   than its estimate before.
+9. Route the changed nets incrementally, run the antenna rounds, fill and
+   stream the GDS. Incremental detailed routing has stopped on this top
+   before (DRT-1010 on kept wires at macro pins, DRT-1231), so the stage
+   fails on a routing error and never hands on the unpatched database.
 
 The ECO has its own sign-off configuration with the top's locked limits
 and a frozen table whose start is release 1.1's final top database.
