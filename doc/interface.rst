@@ -285,6 +285,8 @@ Address            Name       Domain Content
 0x000C             CORESTAT   core   RO, bits [3:0] lane joined, [7:4] lane
                                      sof_error, [8] output frame running
 0x0010 + 4 b       GAIN b     core   RW, bits [11:0] gain of output beam b
+0x0020             SATSTAT    core   RO/W1C, bits [3:0] output beam saturated,
+                                     section 3.6 (from release 1.2)
 0x1000 + 4 a       MAP a      fabric RW, slot map word a = 16 page + word
 0x8000 + 0x2000 L  LANE L     core   lane L register at word ``(haddr >> 2) & 0x7FF``
 ================== ========== ====== =============================================
@@ -343,6 +345,39 @@ output frame (section 4.3), the beam takes the sample at position
 clamps to -512 to 511. The gain registers reset to 256, which is a gain of
 1/32 on the lane's 16-bit scale, so that a full-scale input comes out at
 full scale.
+
+3.6 Saturation status
+---------------------
+
+SATSTAT holds one sticky bit per output beam in bits [3:0]. Bit ``b`` is
+set by a sample that beam ``b`` outputs with ``out{b}_valid`` high and whose
+I or Q part is clamped by ``sat10`` (section 3.5), that is, whose rounded
+value ``(x g + 2^12) >>> 13`` lies above 511 or below -512. A rounded value
+of exactly 511 or -512 does not set it. A sample that is not output, such as
+one still in the pipeline when memory BIST starts, does not set it either.
+The bit is set at the ``core_clk`` edge that ends the cycle in which the
+sample is on the output ports.
+
+A read returns the four bits with zero above them. A write of 1 to bit
+``b`` clears it, and a write of 0 leaves it unchanged. Bits [31:4] are
+ignored on write. The write takes effect at one ``core_clk`` edge while the
+access is carried out in the core. The outcome for bit ``b`` at one edge is
+given in the following table.
+
+================= ================= ==============================
+Saturated sample  Write of 1 to b   Bit b after the edge
+================= ================= ==============================
+no                no                unchanged
+no                yes               0
+yes               no                1
+yes               yes               1
+================= ================= ==============================
+
+A saturation that meets a clear of its own bit therefore stays recorded,
+and a clear only removes saturations from before its edge. A core reset
+clears the register. A fabric reset alone leaves it. SATSTAT is not
+refused during memory BIST, and it keeps its bits through a BIST run,
+as GAIN does.
 
 4 Frames and banks
 ==================
