@@ -18,8 +18,9 @@ from the reset constraints of the first full pass, S7 from the sign-off
 
 The findings are listed in the following table. Lane and top bench runs
 are given by their ``+test`` name. Every bench run and RTL assertion named
-here passes in sign-off's bench check (run record Function checks), except
-top ``bist_reset`` (section 2). The
+here passes in sign-off's bench check (run record Function checks). Top
+``bist_reset`` failed on the RTL first frozen and passes since the fix
+given in section 2. The
 floorplan check passes on the placed lane and top. The lane's clock check
 puts both SRAM clocks 0.26 ns ahead of their read registers, and the top's
 clock tree hangs every bank 0.15 to 0.50 ns ahead of its read registers,
@@ -244,5 +245,6 @@ Top ``resets`` covers the joint reset without BIST and passes. Top
 fails on the frozen RTL, which raises ``in{b}_ready`` for three cycles after
 each release, starts the first run again by itself, and answers a slot map
 read on the first edge after a joint reset with OKAY and BIST data. The
-causes are given in the run record Function checks, and the run stays in
-the pending list until the design is fixed.
+causes are given in the run record Function checks. The RTL was changed
+to keep BIST state through a core or joint reset, and the run has passed
+since.
