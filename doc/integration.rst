@@ -20,30 +20,35 @@ all R0), 17 SRAMs and one supply pair (VDD, VSS) at 1.20 V typical. Ports
 and registers are specified in the Rebanding switch interface, and the
 supply is described in the Rebanding switch power integrity datasheet.
 
-Every figure in these notes is from the release run, commit 823f7d2, which
-built both levels and ran their sign-off. The block as built is given in
-the following table, from the top's routed database and the sign-off of
-both levels in the release run. The cell counts take standard cells and
+Every figure in these notes is from release 1.1, run S, commit 238b59c.
+Run S was made by ``make signoff`` in a fresh clone whose build folder began
+empty. It built both levels from synthesis to GDS and the hand-off views,
+and ran both levels' sign-off and the project's own checks. The block as
+built is given in the following table, from the routed databases of both
+levels and their sign-off runs. The cell counts take standard cells and
 antenna diodes, and leave out fill, SRAMs and lanes.
 
 ========================== ==============================================
-Item                       As built
+Item                       As built (release 1.1, run S, commit 238b59c)
 ========================== ==============================================
 Outline (die)              4,480 x 1,805 um, origin at the south-west
                            corner
 Core                       4,419.36 x 1,742.58 um
 Lanes                      1,070 x 854.28 um at x = 40, 1,140, 2,240 and
                            3,340 um, y = 70.08 um
-Cells                      29,619 in the top and 23,474 in each lane
-Power at the peak workload 244.0 mW (typical, mode ``func``), 203.3 mA
+Cells                      29,197 in the top and 23,563 in each lane,
+                           123,449 in the block
+Standard-cell area         425,301 um2 in the top and 380,472 um2 in
+                           each lane
+Power at the peak workload 244.1 mW (typical, mode ``func``), 203.4 mA
                            per rail
 ========================== ==============================================
 
 The power is that of the top's sign-off power check over the peak-workload
 window of the top's bench (239,791 to 252,683 ns), in which every beam
-carries a sample in every cycle. Each lane counts with the 39.95 mW of the
+carries a sample in every cycle. Each lane counts with the 40.05 mW of the
 lane's own sign-off run, which had ended before the top's run started, so
-the block's power is four lanes of 39.95 mW and 84.19 mW of the top's own
+the block's power is four lanes of 40.05 mW and 83.92 mW of the top's own
 cells and SRAMs. Glitch power is left out, because the activity comes from
 a simulation without cell delays.
 
@@ -92,123 +97,110 @@ reference pin of the port budgets from the routed clock arrivals (section
 them must read the flat SDC. The SRAMs' own LEF and Liberty views come from
 the IHP SG13G2 kit and are not part of the hand-off.
 
-The lane's views were checked by the top's sign-off of the release run. Its
-macros check found the lane's LEF to be the one that the top was laid out
-with, and the lane's Liberty and RTL to have the LEF's pins and directions.
-The lane's layout in the top's GDS matched the lane's own GDS. LVS and DRC
+The views of run S are listed in the following table, with the size and
+SHA-256 sum of each file as ``make handoff`` wrote them to
+``build/handoff/SHA256SUMS``. A copy of the views can be checked against
+these sums with ``sha256sum -c`` in its ``handoff`` folder.
+
+=============================== =========== ================================================================
+File                            Bytes       SHA-256
+=============================== =========== ================================================================
+``rbs_lane/rbs_lane.gds``        29,968,880 5724bad676eebec56bb8215ee76f639ec74cac6774d492c1f3f9e4d7f2e21771
+``rbs_lane/rbs_lane.lef``            41,432 23a188b7703dfdd7cfcd1b9d1fc6b0319815c3b417bf2cd54e742ae9ecbf9cdf
+``rbs_lane/rbs_lane.odb``        52,941,527 1e8d5f42c2db7ee436075aca872d8ed5e7f2004e1b449dfa6168f27a7b11b704
+``rbs_lane/rbs_lane.sdc``             5,316 35beaa439e7b64649b60a2c46db27716cb9e4114ef081b6d60609ea171fc9036
+``rbs_lane/rbs_lane.v``           2,594,163 82e7bb3a51c1ebf2fd48d196745f0b7dc67cd4292fd1723aa0a389e505fca834
+``rbs_lane/rbs_lane_fast.lib``      539,827 3a92ff01ac50b25cd14953b5c2d8945a904d1d97756314e71921c97c51e67902
+``rbs_lane/rbs_lane_fast.spef``  21,365,648 b444478038ea56e36c0fdfa98b46c53cf65aa872dd75bd8a74f9d56309037fc9
+``rbs_lane/rbs_lane_func.sdc``       65,341 410784ca85e3ff4642112920bdd90e93f187a278176369a020968232e82a3cef
+``rbs_lane/rbs_lane_mbist.sdc``      65,386 c3bd8bde64022fac58921b3c4ec051bd462cb2f4b32393fbfe3fb2650ff458cd
+``rbs_lane/rbs_lane_pins.txt``       18,063 56e6a2721214297a410dabf6fe77c50cb61bfab978002330c9ccb7d8d7769343
+``rbs_lane/rbs_lane_shift.sdc``      65,352 5b5247ebe6121509bd23446769044c239c6da52de35985d5b4d7a7bf24db66ce
+``rbs_lane/rbs_lane_slow.lib``      538,981 1f57e76bf37adfb12201e721d490f6f3a2836b3f93694163e24c8a643ec62748
+``rbs_lane/rbs_lane_slow.spef``  21,354,306 c1f53f768476de966f7c1aeb1e8d587b0c537e9c551bdd016ff29c3b36b98b63
+``rbs_lane/rbs_lane_typ.lib``       539,265 3b67ff8f3cc37603143f8589401a8c0585e649aedf2b30366cfd17b499cde062
+``rbs_lane/rbs_lane_typ.spef``   21,358,258 ac0866c8dac2010ae095b7faa7cb419c04727d8156ac419379b49dde8e289985
+``rbs_top/rbs_top.gds``         100,620,818 dfc8693aacf7c24e4657b46c307f4464e585d35f313da77b3d4512ff9264fe39
+``rbs_top/rbs_top.lef``              81,715 091243c408d091c9c1c2287a361384a852e8af128865046b6bb2cf3bb2de05d8
+``rbs_top/rbs_top.odb``         174,295,269 29381e0e1f44a6df57d333211977c04d1730a669084c47271349d190fa4c6d58
+``rbs_top/rbs_top.sdc``              14,218 3ee5cd2f7e25ec216405f5d3d008b31bd50cac87b7bce6e4a10783adfc2b7167
+``rbs_top/rbs_top.v``             3,329,986 9e317570e59093b32389282f16d3d33e7bbab6ad5f5a65937263115bb6ee3c5c
+``rbs_top/rbs_top_fast.lib``        255,183 addc0f781dda79a5dc891e3b15205e3830eca7910390c571d6b926c224380563
+``rbs_top/rbs_top_fast.spef``    39,921,743 32f736d4613eb3ee01c1a155cf865de6bc7efd33860dcda05f16532c766ee0cf
+``rbs_top/rbs_top_func.sdc``        151,318 d0016291703634cc7314a8856cfb833051b55f84d183671278ea55142949d389
+``rbs_top/rbs_top_mbist.sdc``       151,436 1f1a1568515b67b79dfc62447c39382e3de98904f456231310d0d44a7cab1c5a
+``rbs_top/rbs_top_pins.txt``         27,459 d990723b6452006a65fd7d7e20494a0dca51259aa0022186fb42da5a8636c0d5
+``rbs_top/rbs_top_shift.sdc``       151,545 cf002246c55b635e2f22cfb9bd11a78a644c7a2cfa40d584fb8f47996b07f455
+``rbs_top/rbs_top_slow.lib``        255,156 eaad6d47017b22632e01292d410627af1fd137065a038af989f559e247720b8b
+``rbs_top/rbs_top_slow.spef``    39,903,612 1e4f49c578abf95cf3664a995e0aad07b095a5a09f5380d05816bbde6950e912
+``rbs_top/rbs_top_typ.lib``         255,156 88c4122456d676b00ebe4f7b31336f7075e5bbba8d5a8ff160b7f92e625a092e
+``rbs_top/rbs_top_typ.spef``     39,910,420 22786658e438f51d14ab2b2328314b9af1960e5534aed1142a50147f61501732
+=============================== =========== ================================================================
+
+The lane's views were checked by the top's sign-off of run S. Its macros
+check found the lane's LEF to be the one that the top was laid out with,
+and the lane's Liberty and RTL to have the LEF's pins and directions. The
+lane's layout in the top's GDS matched the lane's own GDS. LVS and DRC
 passed with each lane as a black box checked at its edge, because the
 lane's own run had passed, and the top was timed against the lane's
-Liberty. Flat timing of the release run, with the lane's netlist and
-parasitics from its sign-off, met in every mode at the slow and fast
-corners, with a worst setup slack of +0.490 ns and a worst hold slack of
-+0.025 ns. The top's own views have not been read by a chip-level tool.
-Their LEF was compared with the top's routed database, and its 338 pin
-shapes and its 4,480 x 1,805 um size agree. Each of the three Liberty views
-names all 328 signal ports.
+Liberty. Flat timing of run S, with the lane's netlist and parasitics from
+its sign-off, met in every mode at the slow and fast corners, with a worst
+setup slack of +0.549 ns (``func`` and ``mbist``, slow, inside the lanes)
+and a worst hold slack of +0.054 ns (fast). The top's own views have not
+been read by a chip-level tool. Their LEF was compared with the top's
+routed database of run S, and its 338 pin shapes and its 4,480 x 1,805 um
+size agree. Each of the three Liberty views names all 328 signal ports and
+no other.
 
-The block is not signed off. The lane passed its sign-off in the release
-run, also to the release bars, but the top's ended in SIGNOFF FAIL. Two
-SRAM input pins exceeded their slew limit and one signal net drove 27 gates
-against a fanout limit of 8, and the bound on ``hresetn`` of section 4.3
-and the mutant score stood open. The clocks check failed only on a pending
-row for a clock slew miss that no longer occurs.
+Both levels are signed off in run S. Each level's plain ``signoff run``
+and its ``--release`` run gave SIGNOFF PASS, with 29 checks passed for the
+lane and 30 for the top, and every project check that ``make signoff``
+runs passed. The main sign-off figures are given in the
+following table.
 
-Run M at commit 2cd128c (closure record, sections 13 to 16) removes all
-of these but the mutant score: the lane passes both of its sign-off runs
-again, and the top's plain run gives SIGNOFF OPEN with the mutant check
-alone open, its release run SIGNOFF FAIL on that check alone. Run N at
-commit 62a3a96 (sections 17 to 20) made every stage of both levels at that
-one commit and repeats run M's sign-off figures. ``make handoff`` wrote run
-N's views by the same target. The figures of
-runs M and N that differ from those in these notes, from their sign-off
-runs, are:
+=============================== ===================== ======================
+Figure (sign-off, run S)        ``rbs_lane``          ``rbs_top``
+=============================== ===================== ======================
+Setup slack, worst              +0.189 ns (func,      +0.702 ns (func and
+                                slow)                 mbist, slow)
+Hold slack, worst               +0.055 ns (fast)      +0.055 ns (fast)
+Clock pin slew, worst (typical) 50.3 ps               54.7 ps
+Static IR drop, worst rail      0.104%                0.904% (VSS), 0.798%
+                                                      (VDD)
+DRC markers, LVS, antennas      0, clean, 0           0 (main decks), clean,
+                                                      0
+Mutants caught, all and control 30 of 30, 16 of 20    27 of 30, 18 of 20
+=============================== ===================== ======================
 
-- top setup +0.103 ns (func, slow) and hold +0.010 ns (fast), in sign-off
-  and in flat timing with the SDC of commit daad239;
-- worst clock pin slew 120.2 ps at the typical corner;
-- mean clock arrival at the registers, slow / typical / fast:
-  ``core_clk`` 3.36 / 2.14 / 1.48 ns, ``hclk`` 1.38 / 0.87 / 0.58 ns,
-  ``jtag_tck`` 1.77 / 1.12 / 0.77 ns (sign-off's clock arrival figures,
-  not the insertion delays of section 4.1); worst port skew 0.28, 0.03
-  and 0.27 ns at the slow corner;
-- static drop 0.810% on VSS and 0.734% on VDD, power 243.4 mW at peak
-  workload;
-- standard-cell area 424,258 um2, 21,110 synthesized cells;
-- ``hresetn`` reaches the core side's crossing reset synchronizer through
-  a register on ``hclk`` (section 4.3).
+The top's DRC runs the kit's main rule decks only, as for any design of
+over 10,000 cells, and the lane's DRC runs the extra decks as well. The
+extra decks on the top are not part of ``make signoff``, and no result of
+them on run S's GDS is given here.
 
-Run O (closure record, sections 21 to 25), whose stages' inputs are those
-of commit 7811180, was the closing build before run P, and ``make
-handoff`` wrote its views. Its lane has a buffer at its clock pin, its top a buffer after each
-clock gate whose tree lies beyond 100 um, and in shift the constraints hold
-``core_rst_n`` at 1. Its figures that differ from run N's, from its
-sign-off runs, are:
+Release 1.0 (commit 823f7d2) was not signed off at the top. The runs that
+closed it are kept in the top closure record. Run S gives every sign-off
+figure that run R recorded (commit a7eb01c, closure record, sections 37
+and 38), to the last recorded digit. Against release 1.0 the top holds 422
+fewer cells and each lane 89 more, the ``out1`` group lies 21.12 um further
+west (section 2.2), and the clock trees have a buffer at the lane's clock
+pin and one after each top clock gate whose tree lies beyond 100 um, so the
+insertion delays of section 4.1 differ from those of release 1.0.
 
-- lane setup +0.189 ns and hold +0.055 ns; the lane view's ``core_clk``
-  pin is 17.8 fF at the slow corner (130.5 fF before);
-- top setup +0.093 ns (func, slow) and hold +0.053 ns (fast), in sign-off
-  and in flat timing;
-- worst clock pin slew 51.1 ps at the typical corner;
-- mean clock arrival at the registers, slow / typical / fast:
-  ``core_clk`` 3.47 / 2.22 / 1.53 ns, ``hclk`` 1.43 / 0.90 / 0.61 ns,
-  ``jtag_tck`` 1.64 / 1.04 / 0.71 ns; worst port skew 0.25 ns;
-- static drop 0.866% on VSS and 0.751% on VDD, power 244.1 mW at peak
-  workload;
-- standard-cell area 423,864 um2.
-
-Outline, pin order, taps and port budgets come from the same scripts and
-constraints in all these builds; pin positions and layer use of runs M, N
-and O were not compared with those given here.
-
-Run P (closure record, sections 26 to 30), whose stages' inputs are those
-of commit 7309b01, was the closing build before run Q. Its lane is byte for
-byte run O's. Its top differs from run O's in 65 buffers and inverters of
-drive 8 or 16 moved off the rails that clock buffers share, at the end of
-the global-route stage. Its figures that differ from run O's, from its
-sign-off runs, are:
-
-- top setup +0.082 ns (func, slow) and hold +0.053 ns (fast), in sign-off
-  and in flat timing;
-- worst clock pin slew 51.4 ps at the typical corner;
-- static drop 0.817% on VSS and 0.793% on VDD, power 244.0 mW at peak
-  workload.
-
-Run Q (closure record, sections 31 to 36), whose stages' inputs are those
-of commit 67ab9b9, is now the closing build, and ``make handoff`` wrote
-its views in the same make run. Its lane is byte for byte run P's. Its top
-was placed and routed again: each lane output whose top loads lay more
-than 50 um from its pin has an ``sg13g2_buf_4`` 5 um outside the lane's
-edge at that pin (128 of 324 outputs), and 12 slow drivers on
-near-critical paths have a buffer at their outputs. Its figures, from its
-sign-off runs and the project's checks, are:
-
-- top setup +0.702 ns (func and mbist, slow, the budget from ``in3_valid``
-  into lane 3) and hold +0.055 ns (fast); flat timing setup +0.549 ns
-  (inside the lanes) and hold +0.054 ns;
-- worst clock pin slew 54.7 ps at the typical corner;
-- static drop 0.904% on VSS and 0.798% on VDD, power 244.1 mW at peak
-  workload;
-- standard-cell area 425,301 um2.
-
-The clock arrivals and port skews above were not read again on run P or
-run Q.
-
-The top's own timing reads the lane's views, which agreed with flat timing
-within 9.3 ps on every lane port, in every mode and at both corners, in
-run O (closure record, section 24). In run P lane 0's ``cfg_rdata[16]``
-parted by 10.7 ps: the view gives an output's delay and slew into a
-lumped load, and that output drove 460 um of top wire before its first
-top cell. In run Q, with the buffers at the lane outputs, every lane port
-agrees within 4.0 ps (section 35). A chip that places these lanes should
-keep each lane output's first cell as near its pin, within 50 um, or its
-timing through the views will part from flat timing in the same way.
-The lane's clock pin drives one
-``sg13g2_buf_16`` beside it, so its view carries the lane's whole clock
-wire in its latency. A chip that times the lanes through these views
-should refer its port budgets to the same registers as flat timing: the
-constraints' clock-arrival helper counts the SRAMs' and the lanes' clock
-pins in the mean arrival unless the session's database lists them as
-blocks.
+The top's own timing reads the lane's views, which agree with flat timing
+within 4.0 ps on every lane port, in every mode and at both corners, in run
+S. Each lane output whose top loads lay more than 50 um from its pin has an
+``sg13g2_buf_4`` 5 um outside the lane's edge at that pin. Without these
+buffers the views part from flat timing in step with the length of top wire
+from a lane output to its first top cell, because the view gives an output's
+delay and slew into a lumped load (closure record, section 31). A chip that
+places these lanes should keep each lane output's first cell as near its
+pin, within 50 um, or its timing through the views will part from flat
+timing in the same way. The lane's clock pin drives one ``sg13g2_buf_16``
+beside it, so its view carries the lane's whole clock wire in its latency. A
+chip that times the lanes through these views should refer its port budgets
+to the same registers as flat timing. The constraints' clock-arrival
+procedure counts the SRAMs' and the lanes' clock pins in the mean arrival
+unless the session's database lists them as blocks.
 
 2 Pins
 ======
@@ -248,7 +240,7 @@ Position Edge     Group      Pins  Span (um)               Width (um)
 1        south    ``in0``    23    909.60 to 930.72        21.12
 2        south    ``out0``   22    1,124.64 to 1,144.80    20.16
 3        south    ``in1``    23    2,009.76 to 2,030.88    21.12
-4        south    ``out1``   22    2,224.80 to 2,244.96    20.16
+4        south    ``out1``   22    2,203.68 to 2,223.84    20.16
 5        south    ``in2``    23    3,108.96 to 3,130.08    21.12
 6        south    ``out2``   22    3,303.84 to 3,324.00    20.16
 7        south    ``in3``    23    4,209.12 to 4,230.24    21.12
@@ -269,20 +261,21 @@ file. The hand-off pin order file gives every pin's centre.
 2.3 Routing layers and keep-outs
 --------------------------------
 
-The layers are used as given in the following table, with the signal wire
-of the top's routed database and of the lane's sign-off.
+The layers are used as given in the following table. The signal wire is
+the routed length of every net but the supplies in the final database of
+each level in run S, as that level's sign-off also gives it.
 
-=========== ============================================== ==================
+=========== ============================================== ====================
 Layer       Use in the block                               Signal wire (mm)
-=========== ============================================== ==================
+=========== ============================================== ====================
 Metal1      Cell pins and rails                            0
-Metal2      Signals                                        546 top, 250 lane
-Metal3      Signals                                        1,026 top, 389 lane
-Metal4      Signals, pins, lane straps, SRAM supply pins   438 top, 158 lane
-Metal5      Signals, SRAM and lane straps                  838 top, 76 lane
+Metal2      Signals                                        544 top, 251 lane
+Metal3      Signals                                        1,047 top, 390 lane
+Metal4      Signals, pins, lane straps, SRAM supply pins   411 top, 158 lane
+Metal5      Signals, SRAM and lane straps                  838 top, 75 lane
 TopMetal1   Supply straps (top and lane), ring, north taps 0
 TopMetal2   Supply straps (top), ring, east and west taps  0
-=========== ============================================== ==================
+=========== ============================================== ====================
 
 The block leaves no layer free. Its LEF obstructs Metal1 to TopMetal2 over
 the whole outline, with Metal4 cut back only around each pin, from the edge
@@ -304,14 +297,16 @@ block. The north taps are TopMetal1 stubs 20 um wide that carry a TopMetal1
 strap of their rail past the block's own ring to the die edge (VDD from
 y = 1,798.82 um, VSS from y = 1,784.82 um). The west and east taps are
 TopMetal2 stubs 10 um wide that do the same for a TopMetal2 strap,
-reaching 4.24 um (VDD) and 18.24 um (VSS) in from the edge. The taps are
-given in the following table, with their current at 1.25 times the
-peak-workload power and the share of 70% of the LEF limit that the
-landing's width carries.
+reaching 4.24 um (VDD) and 18.24 um (VSS) in from the west edge and
+4.40 um and 18.40 um in from the east edge. The taps are given in the
+following table, with their current at 1.25 times the peak-workload power
+and the share of 70% of the LEF limit that the landing's width carries.
+The table is generated by ``make power-report`` from the sign-off runs,
+and run S gives every current in it.
 
 .. include:: power/taps.rst
 
-The chip's connection to each tap must carry at least 72.4 mA at 70% of the
+The chip's connection to each tap must carry at least 72.6 mA at 70% of the
 technology LEF's DC limits. Where a TopMetal2 ring meets a north stub, that
 takes 11 cuts of TopVia2 at 7 mA each, for example a 3 x 4 array.
 
@@ -323,12 +318,12 @@ The block's static drop is counted from its taps, which the IR runs hold at
 any difference between the five taps of a rail, must stay within what the
 block leaves of the specification's 2% at 1.25 times peak-workload power.
 That share is given in the following table, as the sum of the lane's and
-the top's drops.
+the top's drops in run S.
 
 .. include:: power/ir_sum.rst
 
 Both rails meet the specification's 2%, with VSS the closer. The chip's
-grid should therefore add no more than 8.8 mV on VSS and 10.6 mV on VDD at
+grid should therefore add no more than 8.9 mV on VSS and 10.5 mV on VDD at
 the taps, at 1.25 times the peak-workload power.
 
 4 Clocks and resets
@@ -341,31 +336,34 @@ The clock ports are given in the following table with their insertion
 delay as built, which is the mean clock arrival at the top's own registers
 (lanes and SRAMs left out), and the largest offset of a port register from
 that mean. Port registers are those on a timed path from an input or to an
-output. The figures come from the top's routed database, timed in mode
-``func`` with the committed SDC and the hand-off SPEF, one corner a
-session. They agree with the port skew items of the top's sign-off run.
-Inside each lane the tree adds 1.69, 1.07 and 0.73 ns from the
-lane's pin at the slow, typical and fast corners (lane sign-off).
+output, the paths from ``hresetn`` and ``jtag_trst_n`` included. The
+figures come from the top's hand-off netlist, SPEF and flat SDC of run S,
+timed in mode ``func`` one corner a session, and they agree with the clock
+arrival figures and port skew items of the top's sign-off. Inside each lane
+the tree adds 1.63, 1.05 and 0.73 ns from the lane's pin at the slow,
+typical and fast corners, timed in the same way on the lane's hand-off
+views and equal to the lane's sign-off figures.
 
 =============== =========== ======================== ==========================
 Port            Frequency   Insertion delay,         Port register skew,
                             slow / typical / fast    slow / typical / fast
 =============== =========== ======================== ==========================
-``core_clk``    117.5 MHz   3.52 / 2.26 / 1.57 ns    0.22 / 0.18 / 0.14 ns
-``hclk``        50 MHz      1.03 / 0.65 / 0.44 ns    0.07 / 0.05 / 0.03 ns
-``jtag_tck``    25 MHz      0.98 / 0.61 / 0.41 ns    0.01 / 0.01 / 0.01 ns
+``core_clk``    117.5 MHz   3.48 / 2.23 / 1.54 ns    0.19 / 0.11 / 0.08 ns
+``hclk``        50 MHz      1.43 / 0.90 / 0.61 ns    0.17 / 0.11 / 0.08 ns
+``jtag_tck``    25 MHz      1.67 / 1.07 / 0.74 ns    0.26 / 0.18 / 0.13 ns
 =============== =========== ======================== ==========================
 
 The port budgets of section 5 count from that mean arrival, not from the
 clock pin. The chip's tree must therefore treat each clock pin of the block
 as a sink with the insertion delay above, so that the block's port registers
 and the neighbours' registers are balanced. The flat SDC of each mode names
-the register that stands for the mean (``g_beam[2].u_beam.out_q[3]`` on
-``core_clk``, ``u_ahb.map_write_data[29]`` on ``hclk`` and
-``u_tap.u_status_sync.q[0]`` on ``jtag_tck``). The banks' read ports are
-clocked 0.06 to 0.58 ns ahead of their read registers at the slow corner,
-and the slot map's read port from 0.10 ns behind to 0.24 ns ahead of its
-own.
+the register that stands for the mean
+(``g_lane[1].u_banks.g_bank[1].u_march.mem_write_data[29]`` on
+``core_clk``, ``u_ahb.map_write`` on ``hclk`` and ``u_tap.state[1]`` on
+``jtag_tck``). The largest ``jtag_tck`` offsets are at the TAP's status
+synchronizer, which ``jtag_trst_n`` clears. The banks' read ports are
+clocked 0.14 to 0.44 ns ahead of their read registers at the slow corner,
+and the slot map's read port 0.08 to 0.27 ns ahead of its own.
 
 4.2 Asynchronous relations
 --------------------------
@@ -460,22 +458,21 @@ The neighbours must meet the following:
 
 Scan shift needs ``test_mode`` and ``scan_en`` at 1. Each chain stays in one
 domain. The chains as built are given in the following table, as the scan
-shift simulation traced them in the final netlists of both levels.
+shift simulation of run S traced them in the final netlists of both levels.
 
 ============ ============================= ============ ===============
 Bits         Chains                        Clock        Flops a chain
 ============ ============================= ============ ===============
 4 L to 4 L+3 lane ``L`` (0 to 3)           core_clk     611 or 612
 16 to 18     top, core domain              core_clk     684, 684, 685
-19           top, fabric domain            hclk         173
+19           top, fabric domain            hclk         174
 ============ ============================= ============ ===============
 
-The 20 chains hold 12,010 scan flops. At 25 MHz the longest chain loads in
-27.4 us. The TAP is not scanned. In the release run's own sequence the
-simulation shifted a pattern intact through the lane's four chains, but the
-top's simulation was stopped by its 300 s time-out with an empty log. A
-second run on the same netlists shifted a pattern intact through all 20 of
-the top's chains, each after its traced length.
+The 20 chains hold 12,011 scan flops, 2,446 in each lane and 2,227 in the
+top's own chains. At 25 MHz the longest chain loads in 27.4 us. The TAP is
+not scanned. In run S the simulation shifted a pattern intact through the
+lane's four chains and through all 20 of the top's chains, each after its
+traced length.
 
 6.2 Test access port and memory BIST
 ------------------------------------
@@ -514,13 +511,11 @@ A run is made as follows:
    fail for every macro, and the Update-DR ends the run.
 4. The run passes when all 17 done bits are 1 and every fail bit is 0.
 
-The BIST simulation of the release run's netlist, with the kit's SRAM
-models, found the slot map and lane memories done at its 32.7 us poll and
-all 17 macros done without a fail at its 52.5 us poll. In the release run's
-own sequence it was then stopped by its 300 s time-out before it ended the
-run and read the result. A second run on the same netlist passed, with the
-same polls, and a stuck bit planted in the slot map showed as fail bit 8
-alone. BIST overwrites every macro, and a test or core reset during a run
+The BIST simulation of run S's final netlists, with the kit's SRAM models,
+read IDCODE 0x52B5_0001, found the slot map and lane memories done at its
+32.7 us poll and all 17 macros done without a fail at its 52.5 us poll. A
+second run with a read bit of the slot map stuck at 1 gave the same done
+bits and fail bit 8 alone. BIST overwrites every macro, and a test or core reset during a run
 leaves them undefined (Rebanding switch interface, section 5.1). Software
 must reload everything afterwards (section 7.3).
 

@@ -179,10 +179,6 @@ twice the estimates, because synthesis settings alone move the count by
 half. The multipliers set the lane's size: about 8,000 cells in the mixer
 and about 1,000 for each 10 x 12 interpolator product.
 
-The sign-off cell limits are twice the estimates because synthesis settings
-alone move the count by half. The lane's final height is set from its
-synthesized cell area so that placed utilization lands at 53%.
-
 3 Frames, banks and slot map
 ============================
 
@@ -479,6 +475,46 @@ that rail's own five taps.
 The middle north tap lies nearest the centre of the load and is planned to
 carry up to about 50 mA. These figures are estimates until the workload
 run gives the activity.
+
+The peak workload was measured in release 1.1 (run S, commit 238b59c) by
+the sign-off power check of both levels, at the typical corner in mode
+``func``. The block draws 244.1 mW against the estimate of 185 mW, so each
+rail carries 254.3 mA at 1.25 times that power instead of 195 mA, and the
+middle north taps 71.0 mA (VDD) and 72.6 mA (VSS) instead of 50 mA. The
+tap landings as built are 20 um wide at the north taps and 10 um at the
+east and west taps, and they carry these currents within 70% of the LEF
+limits (Rebanding switch integration notes, section 3.1). The estimate,
+whose parts sum to 184 mW, is compared group by group with the measurement
+in the following table (mW).
+
+=========================== ======== ======== ==========================================
+Group                       Estimate Run S    Parts of the measured figure
+=========================== ======== ======== ==========================================
+Lane SRAMs, 4 lanes         44.0     36.2     coefficient SRAM 5.92 and sine SRAM
+                                              3.14 a lane
+Rest of the lanes           80.0     124.0    clock 40.9, registers 49.8, other
+                                              logic 33.3
+Banks                       40.0     39.3     4.80 to 5.03 a bank
+Slot map and rest of top    20.0     44.6     slot map 3.5, clock 16.9, registers
+                                              13.2, other logic 11.0
+Block                       184.0    244.1
+=========================== ======== ======== ==========================================
+
+The SRAMs come close to the estimate, at 79.1 mW against 84 mW. The two
+logic groups exceed theirs, by 44.0 mW in the lanes and 24.6 mW at the top,
+for two reasons. The clock trees draw 57.8 mW (10.2 mW in each lane and
+16.9 mW at the top), mostly in ``sg13g2_buf_16`` buffers, and they switch in
+every cycle whatever the traffic. The estimate did not count them apart from
+the registers. Without its tree a lane's logic draws 20.8 mW, close to the
+20 mW estimated for all of it. The block also holds more cells than planned.
+Run S places 116,009 standard cells and the 17 SRAMs, against the 86,000
+instances planned (four lanes of 18,000 and 14,000 in the top). Each lane
+holds 22,345 cells and its two SRAMs as placed (22,355 instances in the
+sizing run of section 2.3) against the estimate of 18,000, although
+``TAPS`` = 3 is the lowest accepted size, because the multipliers set its
+size (section 2.3). The top's own logic comes to 21,110 cells at synthesis
+and 26,629 as placed, 6,233 of them buffers and inverters, against the
+estimate of 14,000.
 
 Current density must stay under 70% of the technology LEF's DC limits at
 1.25 times peak-workload power. The resulting sizes are given in the
