@@ -76,6 +76,9 @@ lane_signoff_R  a7eb01c rbs_lane  sign-off     +0.189   0.000   +0.055   0     0
 top_grt_R       a7eb01c rbs_top   global route +0.288   --      +0.100   0     --           --
 top_eco_R       a7eb01c rbs_top   repair stage +0.779   --      +0.055   --    --           --
 top_route_R     a7eb01c rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
+lane_signoff_S  238b59c rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
+top_eco_S       238b59c rbs_top   repair stage +0.779   --      +0.055   --    --           --
+top_route_S     238b59c rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -101,6 +104,11 @@ rerouted every net and read -1.080 ns, which it did not keep. The
 ``top_eco_Q_weak`` row is a trial, not committed, of a repair on the
 extracted timing on a copy of that routed top; detailed routing stopped
 (DRT-1010, then DRT-1231) and gave no figure (closure record, section 32).
+
+Run S is the release 1.1 build: every stage of both levels and every
+sign-off run came from one ``make signoff`` at commit 238b59c, in a fresh
+clone whose build folder began empty (release record, section 1). Its
+figures equal run R's.
 
 Run R's rows come from one build in a fresh clone whose build folder
 began empty: the lane's stages were made at 184a4b1 and the top's at
