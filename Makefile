@@ -14,6 +14,7 @@ all: ci
 
 -include flow/rbs_lane.mk
 -include flow/rbs_top.mk
+-include flow/rbs_top_eco1.mk
 -include flow/handoff.mk
 -include flow/extra_decks.mk
 -include tests/checks.mk

@@ -1,0 +1,307 @@
+# ============================================================================
+# route.tcl                      Repair and incremental routing of the ECO
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco1_1_insert.odb eco1.sdc
+set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/weak_drivers.tcl
+source $::env(TOP_FLOW)/grt_gate.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  return $lines
+}
+
+set new_names [dict create]
+foreach name [read_lines $::env(ECO1_BUILD)/new_cells.txt] {
+  dict set new_names $name 1
+}
+
+proc is_new {inst} {
+  return [dict exists $::new_names [$inst getName]]
+}
+
+proc legalize {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![is_new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Instances that repair adds are new cells too.
+proc note_new_cells {block} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      dict set ::new_names [$inst getName] 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at lane outputs
+# ----------------------------------------------------------------------------
+
+# The lane abstract carries no antenna areas, so a new gate that a lane
+# output drives gets a diode beside it, as in the top's own diode step.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+foreach name [dict keys $new_names] {
+  set gate [$block findInst $name]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "rbs_lane"} {
+        set diode [odb::dbInst_create $block $diode_master eco1_lane_diode_$diodes]
+        lassign [$gate getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        dict set new_names [$diode getName] 1
+        incr diodes
+      }
+    }
+  }
+}
+global_connect
+legalize $block
+utl::info FLW 1131 "$diodes antenna diodes beside new gates that lane outputs drive."
+
+# ----------------------------------------------------------------------------
+# Global routes of the changed nets
+# ----------------------------------------------------------------------------
+
+# The global router leaves nets that have wires alone, so only the nets
+# that lost theirs get global routes, with the top's own layers and
+# capacities. Parasitics are estimated from placement for every net: the
+# estimate from global routes would count no wire on the nets that kept
+# theirs. On the start database this estimate read +0.564 ns setup and
+# -0.001 ns hold.
+proc signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc net_signatures {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set found [$net getName] [signature $net]
+    }
+  }
+  return $found
+}
+
+set changed_nets [read_lines $::env(ECO1_BUILD)/touched_nets.txt]
+foreach diode [lsearch -all -inline [dict keys $new_names] eco1_lane_diode_*] {
+  lappend changed_nets [[[[$block findInst $diode] findITerm A] getNet] getName]
+}
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_insert.rpt
+# ----------------------------------------------------------------------------
+# Start cells held
+# ----------------------------------------------------------------------------
+
+# Start cells and the nets among them are dont_touch once the global
+# routes exist (the router leaves dont_touch nets out), so that repair sizes
+# and buffers only the new cells and the nets that reach them.
+set held 0
+foreach inst [$block getInsts] {
+  if {![is_new $inst]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+# A net with a start cell's input pin on it is held too, since repair may
+# not move that pin (RSZ-3006).
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set fresh 0
+  set start_load 0
+  foreach iterm [$net getITerms] {
+    if {[is_new [$iterm getInst]]} {
+      set fresh 1
+    } elseif {[$iterm isInputSignal]} {
+      set start_load 1
+    }
+  }
+  if {!$fresh || $start_load} {
+    $net setDoNotTouch 1
+  }
+}
+utl::info FLW 1130 "$held start cells are held."
+
+set before_repair [net_signatures $block]
+
+proc report_state {label} {
+  puts "----- $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+
+estimate_parasitics -placement
+report_state "after insertion"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set_max_fanout 8 [current_design]
+
+# Slow drivers on near-critical paths get a buffer, as in the top's
+# global-route stage, but only where the driver is a new cell.
+global_route -start_incremental
+set buffered 0
+dict for {name driver} [weak_drivers_find] {
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![is_new [$iterm getInst]] || [[$iterm getNet] isDoNotTouch]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $::weak_drivers_cell -net [get_nets -of_objects $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco1_weak_driver_$buffered -net_name eco1_weak_driver_net_$buffered
+  incr buffered
+}
+utl::info FLW 1132 "$buffered slow new drivers on near-critical paths get a buffer."
+note_new_cells $block
+legalize $block
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_weak.rpt
+
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+note_new_cells $block
+legalize $block
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_repair.rpt
+
+estimate_parasitics -placement
+report_state "after repair"
+# Fanout is counted without antenna diodes, as sign-off counts it.
+proc fanout_misses {} {
+  with_output_to_variable text { report_check_types -max_fanout -violators }
+  set misses 0
+  foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+\s.*\(VIOLATED\)} $text] {
+    set loads 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [sta::find_pin $pin]] -filter "direction == input"] {
+      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr misses
+    }
+  }
+  return $misses
+}
+lassign [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_misses]] slew cap fanout
+utl::info FLW 1133 "Global-route estimate: $slew slew, $cap load and $fanout fanout violations."
+proc release_held {block} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+if {$slew + $cap + $fanout > 0} {
+  release_held $block
+  write_db $::env(RESULTS_DIR)/eco1_2_repair.odb
+  utl::error FLW 1134 "The global-route estimate has slew, load or fanout violations; detailed routing is not started."
+}
+release_held $block
+write_db $::env(RESULTS_DIR)/eco1_2_repair.odb
+
+# Start paths cannot be repaired here, and the start database reads
+# -0.001 ns of hold on one scan input (u_map.map_word[28]) at this estimate.
+set ::env(GRT_HOLD_FLOOR) -0.01
+grt_timing_gate
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# Every net whose pins changed, in insertion or repair, is routed again.
+set after_repair [net_signatures $block]
+dict for {name pins} $after_repair {
+  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $pins} {
+    lappend changed_nets $name
+  }
+}
+set destroyed 0
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 1135 "[llength [lsort -unique $changed_nets]] nets changed; $destroyed routed wires removed."
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_args
+write_db $::env(RESULTS_DIR)/eco1_3a_routed.odb
+
+# Rerouted long nets can break the antenna rule again, as in the release's
+# own rounds.
+set rounds 0
+while {[check_antennas] && $rounds < 2 * $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+utl::info FLW 1136 "$rounds antenna rounds after detailed routing."
+
+# The stage must never hand on a database that is not cleanly routed.
+if {![design_is_routed]} {
+  utl::error FLW 1137 "The ECO database has unrouted nets."
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  utl::error FLW 1138 "The ECO database has $violations routing violations ($drc_report)."
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]} {
+  utl::warn FLW 1139 "The ECO database has antenna violations."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/eco1_3_route.odb
