@@ -34,6 +34,7 @@ ECO1_registers_INPUTS = flow/rbs_top_eco1/netlist.py
 ECO1_insert_INPUTS    = $(addprefix flow/rbs_top_eco1/,insert.tcl attach.tcl)
 ECO1_route_INPUTS     = flow/rbs_top_eco1/route.tcl $(addprefix flow/rbs_top/,weak_drivers.tcl grt_gate.tcl fastroute.tcl parasitics.tcl) \
                         $(ECO1_SETTINGS)Routing "$(ECO1_SETTINGS)Clock tree"
+ECO1_antenna_INPUTS   = flow/rbs_top_eco1/antenna.tcl $(ECO1_SETTINGS)Routing
 ECO1_final_INPUTS     = $(ECO1_RESULTS)/eco1.sdc
 
 $(ECO1_STAMPS)/%.hash: eco1-stamp-force
@@ -46,12 +47,15 @@ eco1-stamp-force:
 # ----------------------------------------------------------------------------
 
 # The released sources are copied and patched, and never edited in place.
+# The patched generator writes the top bench's cases into the copy. The
+# bench runs from the project root, so the copied bench is pointed at them.
 $(ECO1_SOURCES)/patched: $(ECO1_STAMPS)/sources.hash
 	rm -rf $(ECO1_SOURCES)
 	mkdir -p $(ECO1_SOURCES)
 	tar -cf - $$(git ls-files rtl tb model tests) | tar -xf - -C $(ECO1_SOURCES)
 	cd $(ECO1_SOURCES) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO1_PATCH))
 	cd $(ECO1_SOURCES) && python3 model/gen_top_vectors.py > gen_top_vectors.log
+	sed -i 's#"tests/cases/#"$(ECO1_SOURCES)/tests/cases/#g' $(ECO1_SOURCES)/tb/rbs_top_tb.sv
 	sha256sum $(ECO1_PATCH) > $@
 
 ECO1_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -106,13 +110,16 @@ ECO1_RUN = $(ECO1_ORFS) run ECO1_BUILD=$(abspath $(ECO1_BUILD))
 $(ECO1_RESULTS)/eco1_1_insert.odb: $(ECO1_BUILD)/registers.txt $(ECO1_STAMPS)/insert.hash
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/rbs_top_eco1/insert.tcl) RUN_LOG_NAME_STEM=eco1_1_insert
 
-$(ECO1_RESULTS)/eco1_3_route.odb: $(ECO1_RESULTS)/eco1_1_insert.odb $(ECO1_STAMPS)/route.hash
+$(ECO1_RESULTS)/eco1_3_routed.odb: $(ECO1_RESULTS)/eco1_1_insert.odb $(ECO1_STAMPS)/route.hash
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/rbs_top_eco1/route.tcl) RUN_LOG_NAME_STEM=eco1_2_route
+
+$(ECO1_RESULTS)/eco1_4_filled.odb: $(ECO1_RESULTS)/eco1_3_routed.odb $(ECO1_STAMPS)/antenna.hash
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/rbs_top_eco1/antenna.tcl) RUN_LOG_NAME_STEM=eco1_3_antenna
 
 # The routed database goes in as the fill stage's result, with the release's
 # constraints, so that the flow's own final report and streaming follow.
-$(ECO1_BUILD)/final.odb: $(ECO1_RESULTS)/eco1_3_route.odb $(ECO1_STAMPS)/final.hash
-	cp $(ECO1_RESULTS)/eco1_3_route.odb $(ECO1_RESULTS)/6_1_fill.odb
+$(ECO1_BUILD)/final.odb: $(ECO1_RESULTS)/eco1_4_filled.odb $(ECO1_STAMPS)/final.hash
+	cp $(ECO1_RESULTS)/eco1_4_filled.odb $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO1_RESULTS)/eco1.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_RESULTS)/eco1.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report do-gds
@@ -123,7 +130,7 @@ $(ECO1_BUILD)/final.odb: $(ECO1_RESULTS)/eco1_3_route.odb $(ECO1_STAMPS)/final.h
 	cp $(ECO1_RESULTS)/6_final.odb $@
 
 eco1-insert: $(ECO1_RESULTS)/eco1_1_insert.odb
-eco1-route: $(ECO1_RESULTS)/eco1_3_route.odb
+eco1-route: $(ECO1_RESULTS)/eco1_4_filled.odb
 eco1-final: $(ECO1_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -132,10 +139,14 @@ eco1-final: $(ECO1_BUILD)/final.odb
 
 # The chains traced in the final netlist must have the lengths that the
 # stage wrote when it stitched the new flops.
+ECO1_LANE_NETLIST ?= $(ECO1_START_BUILD)/../rbs_lane/orfs/results/ihp-sg13g2/rbs_lane/base/6_final.v
+
 eco1-scan-sim: $(ECO1_BUILD)/final.odb
-	SCAN_SIM_BUILD=$(ECO1_BUILD)/scan_sim tests/scan_sim/run.sh rbs_top $(ECO1_BUILD)/final.v \
-	  $(ECO1_START_BUILD)/../rbs_lane/orfs/results/ihp-sg13g2/rbs_lane/base/6_final.v
-	python3 flow/rbs_top_eco1/chains.py $(ECO1_BUILD)/scan_chains.txt $(ECO1_BUILD)/scan_sim/rbs_top/chains.txt
+	SCAN_SIM_BUILD=$(ECO1_BUILD)/scan_sim tests/scan_sim/run.sh rbs_top $(ECO1_BUILD)/final.v $(ECO1_LANE_NETLIST)
+	awk 'FNR == NR && /^scan_in/ { want[$$1] = $$2; next } \
+	     /^scan_in/ && ($$1 in want) { seen++; if ($$2 != want[$$1]) { print "chain " $$1 ": " $$2 " flops, stitched " want[$$1]; bad = 1 } } \
+	     END { if (bad || seen != length(want)) { print "eco1-scan-sim: FAIL"; exit 1 } print "eco1-scan-sim: chain lengths as stitched" }' \
+	  $(ECO1_BUILD)/scan_chains.txt $(ECO1_BUILD)/scan_sim/rbs_top/chains.txt
 
 eco1-clean:
 	rm -rf $(ECO1_BUILD)

@@ -447,6 +447,29 @@ foreach net [lsort -unique [dict values $source_net]] {
   incr isolated
 }
 utl::info FLW 1113 "$isolated start nets reach their new loads through a buffer."
+
+# Likewise a start pin that a new cone drives takes it through a buffer
+# beside the pin, on a short net of its own.
+set outputs 0
+foreach endpoint $eco1_endpoints {
+  lassign $endpoint status name pin label
+  if {$status ne "changed" || [dict exists $source_net $label]} {
+    continue
+  }
+  set iterm [[$block findInst [db_name $name]] findITerm $pin]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_output_$outputs]
+  set output [odb::dbNet_create $block eco1_output_net_$outputs]
+  attach [$buffer findITerm A] [$iterm getNet]
+  attach $iterm $output
+  attach [$buffer findITerm X] $output
+  lassign [$iterm getAvgXY] -> x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set new_names [$buffer getName] 1
+  incr outputs
+}
+utl::info FLW 1115 "$outputs start pins take their new cones through a buffer."
 legalize $block
 
 # ----------------------------------------------------------------------------
