@@ -32,7 +32,7 @@ ECO1_synth_INPUTS     = eco/rbs_top_eco1.json flow/rbs_top_eco1/config.mk \
 ECO1_start_INPUTS     = $(ECO1_START_BUILD)/final.odb $(ECO1_START_BUILD)/synth.v $(ECO1_START_RESULTS)/6_final.sdc
 ECO1_registers_INPUTS = flow/rbs_top_eco1/netlist.py
 ECO1_insert_INPUTS    = $(addprefix flow/rbs_top_eco1/,insert.tcl attach.tcl)
-ECO1_route_INPUTS     = flow/rbs_top_eco1/route.tcl $(addprefix flow/rbs_top/,weak_drivers.tcl grt_gate.tcl fastroute.tcl parasitics.tcl) \
+ECO1_route_INPUTS     = flow/rbs_top_eco1/route.tcl $(addprefix flow/rbs_top/,weak_drivers.tcl fastroute.tcl parasitics.tcl) \
                         $(ECO1_SETTINGS)Routing "$(ECO1_SETTINGS)Clock tree"
 ECO1_antenna_INPUTS   = flow/rbs_top_eco1/antenna.tcl $(ECO1_SETTINGS)Routing
 ECO1_final_INPUTS     = $(ECO1_RESULTS)/eco1.sdc

@@ -5,9 +5,11 @@ design = "eco/rbs_top_eco1.json"
 # The top takes several times a block's tool times in extraction and DRC.
 patience = 3
 
-# Views of the hardened lane, and the release build that the ECO starts from
+# Views and sign-off run of the hardened lane, and the release build that
+# the ECO starts from
 [vars]
 lane_views = "build/rbs_lane/views"
+lane_report = "build/signoff/rbs_lane/report.json"
 start_build = "build/rbs_top"
 eco_build = "build/eco1"
 
@@ -30,6 +32,7 @@ name = "rbs_lane"
 lef = "$lane_views/rbs_lane.lef"
 gds = "$lane_views/rbs_lane.gds"
 lib = { slow = "$lane_views/rbs_lane_slow.lib", fast = "$lane_views/rbs_lane_fast.lib", typical = "$lane_views/rbs_lane_typ.lib" }
+report = "$lane_report"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
