@@ -111,11 +111,11 @@ proc source_net {source} {
 
 # Leaves of a clock are the nets below its root, through buffers only, that
 # reach register clock pins. A new flop takes the nearest leaf with room
-# under the fanout limit, within 200 um, so that the released tree keeps
+# under the fanout limit, within 500 um, so that the released tree keeps
 # its buffers. Where none is near enough, it gets a leaf buffer on the net
 # that drives the nearest leaf's buffer, so that its insertion delay stays
 # that of its neighbours.
-set ::attach_leaf_reach 200.0
+set ::attach_leaf_reach 500.0
 set ::attach_leaf_buffer sg13g2_buf_16
 
 proc clock_leaves {root} {

@@ -278,11 +278,18 @@ foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
 
+# A new flop follows its D input alone. Pulled toward the loads of its
+# output as well, the clamp flag of beam 3 sat 300 um from the gate that
+# drives it, and missed setup by 0.043 ns at the slow corner.
 proc anchor_points {inst estimate} {
   set points {}
+  set flop [[$inst getMaster] isSequential]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$flop && [[$iterm getMTerm] getName] ne "D"} {
       continue
     }
     foreach other [$net getITerms] {
