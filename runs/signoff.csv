@@ -34,3 +34,21 @@ rbs_top,setup_slack_ns,0.701621
 rbs_top,synth_cells,21110
 rbs_top,timed_endpoints,19703
 rbs_top,wire_length_um,2.84032e+06
+rbs_top-eco1,bench_power_end_ns,252683
+rbs_top-eco1,bench_power_start_ns,239791
+rbs_top-eco1,bench_samples_per_cycle,1
+rbs_top-eco1,bench_traffic_end_ns,323231
+rbs_top-eco1,bench_traffic_start_ns,235190
+rbs_top-eco1,cell_area_um2,440266
+rbs_top-eco1,core_area_um2,7.70109e+06
+rbs_top-eco1,die_area_um2,8.0864e+06
+rbs_top-eco1,excepted_endpoints,1035
+rbs_top-eco1,exceptions,21
+rbs_top-eco1,hold_slack_ns,0.051621
+rbs_top-eco1,max_delays_ns,8.5
+rbs_top-eco1,period_ns,8.51
+rbs_top-eco1,power_mw,245.007
+rbs_top-eco1,setup_slack_ns,0.237735
+rbs_top-eco1,synth_cells,21095
+rbs_top-eco1,timed_endpoints,19763
+rbs_top-eco1,wire_length_um,2.93948e+06

@@ -1,0 +1,179 @@
+.. ==========================================================================
+.. rbs_top_eco1.rst              ECO 1 on the release 1.1 top
+.. ==========================================================================
+
+=================================
+Top ECO 1 runs
+=================================
+
+ECO 1 adds the sticky saturation register SATSTAT to the released top by a
+scripted stage on release 1.1's routed database (``flow/rbs_top_eco1.mk``).
+The runs below started from the release 1.1 build of run S, made from
+commit 238b59c in a separate clone, with ``ECO1_START_BUILD`` and the
+sign-off variables ``start_build``, ``lane_views`` and ``lane_report``
+pointed at that clone's build. The patch is ``eco/saturation_flag.patch``
+in both of its parts (RTL, then bench and model). Every stage ran on 4
+threads.
+
+1 Stage
+=======
+
+The stage times of the last build are given in the following table, from
+the flow's logs.
+
+===================================== ========== ===========================================
+Step                                  Time       Notes
+===================================== ========== ===========================================
+Patched sources and synthesis         25 s       bench cases from the patched generator
+Register comparison                   2 min 30 s 4 SAT groups; kept for the same netlists
+Insertion, placement, clock and scan  15 s
+Global route, repair, detailed route  8 min      detailed routing 5 min 26 s
+Antenna rounds and fill               4 min 20 s one round: 29 diodes on 24 nets
+Final report and GDS                  2 min 30 s
+===================================== ========== ===========================================
+
+2 Comparison and cones
+======================
+
+``netlist.py`` compared the 10,343 register, macro and output inputs of the
+two synthesized netlists. 9,488 were equal by structure, 847 were proved
+equal by SAT in Yosys, and 8 differ. The patched netlist has 8 new
+registers and no register of the release is missing. The listed registers
+are given in the following table.
+
+==================================================== ======= ====================
+Register                                             Status  Clock leaf
+==================================================== ======= ====================
+``g_beam[0..3].u_beam.out_saturated``                new     released leaves
+``u_config.satstat[0..3]``                           new     released leaves
+``u_ahb.ahb_hresp``, ``u_ahb.state[1]``, ``[3]``     changed --
+``u_crossing.response_error``                        changed --
+``u_crossing.response_read_data[0..3]``              changed --
+==================================================== ======= ====================
+
+The copied cones hold 1,048 cells of the patched netlist. Their 557 inputs
+are released nets: 221 register outputs, 20 lane pins, 9 ports and 307
+outputs of released gates whose nets the patched cones hold too, by
+structure, so that those gates are not copied. 82 released cells were swept: 80
+gates and buffers of the replaced next-state logic and 2 antenna diodes on
+their nets. The new flops were stitched into chain 16 (3) and chain 17 (5),
+which hold 687 and 689 flops against 684 and 684 before; chains 18 and 19
+are unchanged at 685 and 174 (``build/eco1/scan_chains.txt``).
+
+3 Causes and fixes
+==================
+
+Repair may not move a start cell's pin. On the first build it stopped with
+RSZ-3006 on a released net that had taken new loads. Each released net with
+new loads now reaches them through a buffer beside its driver (556 nets),
+and one full net, ``u_ahb.state[5]``, hands its scan load to a relay buffer
+of its own.
+
+The global router routes only nets without wires, so the estimate from
+global routes counts no wire on the released nets, and the first repair
+read hold at -0.516 ns on SRAM inputs that the release meets. The first
+complete build repaired on the placement estimate instead, which passed the
+copied read-back cone at +0.102 ns. Sign-off then found the lines below.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.99772 ns (at least 0), u_config.address[1]$_DFF_PN0_/Q to u_crossing.response_read_data[0]$_DFF_PN0_/D
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst u_crossing.response_error$_DFF_PN0_/D 3.854 ns (at most 2.507)
+
+Drive-1 gates of the cone drove 205 to 277 fF of routed wire, and the held
+net into ``response_error`` ran from a distant cone gate. Each start pin
+that a cone drives now takes it through a buffer beside the pin, and repair
+reads the global routes of the new nets. The clamp flag of beam 3 then
+missed by 0.043 ns, because its flop was placed between its cone and the
+SATSTAT logic, 300 um from its driving gate. New flops are now placed by
+their D input alone.
+
+``repair_antennas`` crashed in ``dbInst::getBBox`` (signal 11) on the routed
+database, in the routing session and in a fresh one. The stage puts a diode
+beside each violating pin itself and routes the net again, which cleared
+every round in one or two passes.
+
+The results of the three complete builds are given in the following table,
+from sign-off at the slow corner in functional mode.
+
+======================================= ============ ============ ============
+Build                                   1            2            3
+======================================= ============ ============ ============
+Repair parasitics                       placement    global route global route
+New paths at global route (ns)          +0.102       -0.041       +0.156
+Worst setup, sign-off (ns)              -0.998       -0.043       +0.238
+Slew or load misses (pins)              5            0            0
+Sign-off, decks included                stopped      FAIL         PASS
+======================================= ============ ============ ============
+
+Build 1's sign-off run was stopped in DRC when build 2 replaced its
+database. Build 2's run failed on setup and on its goal, and passed DRC and
+LVS. Against the release, worst setup at the slow corner fell from +0.702
+to +0.238 ns, on the clamp flag of beam 2, and worst hold moved from +0.055
+to +0.052 ns at the fast corner.
+
+4 Sign-off
+==========
+
+Build 3 was judged by ``signoff run signoff/rbs_top_eco1.toml --record``
+with its own ``--out``, decks included, in 20 minutes. Its verdict line is
+given below. The record check wrote the run's 18 main figures to
+``runs/signoff.csv``, so that later runs are compared with them.
+
+.. code-block:: text
+
+   SIGNOFF PASS rbs_top-eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The slack of each clock, worst over the mode, is given in the following
+table in ns.
+
+================ =========== =========== =========== =========== =========== ===========
+Clock            Setup slow  Hold slow   Setup typ.  Hold typ.   Setup fast  Hold fast
+================ =========== =========== =========== =========== =========== ===========
+``core_clk``     +0.238      +0.192      +2.061      +0.132      +2.717      +0.052
+``fabric_clk``   +4.575      +0.324      +7.077      +0.173      +8.489      +0.095
+``test_clk``     +17.941     +0.314      +18.610     +0.176      +18.989     +0.099
+================ =========== =========== =========== =========== =========== ===========
+
+The setup figures are those of the functional and BIST modes. Shift mode
+reads +1.565 ns at the slow corner, on the path group of its maximum delays.
+
+The frozen check compares the final database with release 1.1's. Its
+figures and the main layout figures are given in the following table.
+
+========================== =============== ===============================================
+Figure                     Value           Notes
+========================== =============== ===============================================
+cells_added                1,684           goal at most 2,096, twice the cone cells
+cells_removed              80              the swept gates and buffers, each under except
+cells_moved                0
+cells_resized              0
+nets_rerouted              3,047
+DRC                        0 markers
+LVS                        pass
+Antenna (check_antennas)   0 violations
+IR drop                    0.906%          limit 1.1%
+========================== =============== ===============================================
+
+The frozen check keeps outline, pins, pin order, placement and the clock
+tree, and passes with its except rows: the 8 new flops and the 80 swept
+cells. Logic is not kept, since the 8 changed registers' next state is the
+change itself.
+
+5 Project checks
+================
+
+``make eco1-scan-sim`` passed on the final netlist: every one of the 20
+chains shifted a random pattern intact after its traced length, and chains
+16 to 19 held the lengths that the stage wrote. ``make current-density`` on
+the sign-off run passed, with the worst element at 49.9% of the LEF limit
+(VSS, Metal1), against 70% allowed.
+
+6 Not run
+=========
+
+The runs used the release clone's build through the configuration's
+variables, so ``make signoff`` in this checkout, which builds the release
+and then ECO 1 from default paths, was not run. Of the project's checks on
+the ECO database, the BIST and reset simulations, flat timing and the lane
+edges were not run.
