@@ -174,6 +174,9 @@ set_max_fanout 8 [current_design]
 
 # Slow drivers on near-critical paths get a buffer, as in the top's
 # global-route stage, but only where the driver is a new cell.
+# The incremental router is given no report file: given one, it wrote its
+# congestion report to a file named "global_route -start_incremental" in
+# the project root.
 global_route -start_incremental
 set buffered 0
 dict for {name driver} [weak_drivers_find] {
@@ -191,7 +194,7 @@ dict for {name driver} [weak_drivers_find] {
 utl::info FLW 1132 "$buffered slow new drivers on near-critical paths get a buffer."
 note_new_cells $block
 legalize $block
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_weak.rpt
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -200,7 +203,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 note_new_cells $block
 legalize $block
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_state "after repair"
