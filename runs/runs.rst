@@ -79,12 +79,15 @@ top_route_R     a7eb01c rbs_top   sign-off     +0.702   0.000   +0.055   0     0
 lane_signoff_S  238b59c rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
 top_eco_S       238b59c rbs_top   repair stage +0.779   --      +0.055   --    --           --
 top_route_S     238b59c rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
+eco1_route_1    293d52a rbs_top   sign-off     -0.998   -4.845  --       --    not ended    --
+eco1_route_2    b544fba rbs_top   sign-off     -0.043   -0.043  +0.060   --    0            440,257
+eco1_route_3    ad548ce rbs_top   sign-off     +0.238   0.000   +0.052   2     0            440,266
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
 ``rbs_lane_route.rst``, ``rbs_lane_signoff.rst``, ``rbs_top_early.rst``,
 ``rbs_top_place.rst``, ``rbs_top_route.rst``, ``rbs_top_closure.rst``,
-``release.rst`` and ``function.rst`` (benches, coverage and mutants). Run A's setup figure is mode ``func`` after the
+``release.rst``, ``rbs_top_eco1.rst`` and ``function.rst`` (benches, coverage and mutants). Run A's setup figure is mode ``func`` after the
 clock tree with placement parasitics, since it was not routed.
 The lane's routed rows give sign-off's own figures, with hold at the worst
 corner.
@@ -114,6 +117,10 @@ Run R's rows come from one build in a fresh clone whose build folder
 began empty: the lane's stages were made at 184a4b1 and the top's at
 a7eb01c, which changes no stage input (closure record, sections 37 and
 38).
+
+The ``eco1_*`` rows are the three builds of ECO 1 on run S's routed top
+(``rbs_top_eco1.rst``). The third build's overflow is that of the global
+routes of the new and changed nets alone.
 
 Run N's rows come from one build in which every stage of both levels was
 made at commit 62a3a96 (closure record, sections 17 to 20).
