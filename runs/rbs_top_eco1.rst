@@ -118,7 +118,10 @@ to +0.052 ns at the fast corner.
 Build 3 was judged by ``signoff run signoff/rbs_top_eco1.toml --record``
 with its own ``--out``, decks included, in 20 minutes. Its verdict line is
 given below. The record check wrote the run's 18 main figures to
-``runs/signoff.csv``, so that later runs are compared with them.
+``runs/signoff.csv``, so that later runs are compared with them. The
+database was built once more at d9e2410, whose only change keeps the
+incremental router from writing a stray report file, and a second run with
+``--record`` gave the same verdict and the same figures to the last digit.
 
 .. code-block:: text
 
