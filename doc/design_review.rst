@@ -248,3 +248,122 @@ read on the first edge after a joint reset with OKAY and BIST data. The
 causes are given in the run record Function checks. The RTL was changed
 to keep BIST state through a core or joint reset, and the run has passed
 since.
+
+3 ECO 1: output saturation flag
+===============================
+
+The plan of ECO 1 (Rebanding switch functional ECOs, section 1) was
+reviewed twice before its patch was written, against the requirements, the
+plan, the interface specification and the released sources. Findings E1
+to E5 come from the first review and F1 to F7 from the second. Bench runs
+are the patched top bench's ``+test`` runs. Every run and assertion named
+below passed in the ECO's sign-off run on its third build (bench 17 of 17,
+coverage and mutants passing), and the frozen, slack and diode figures
+come from that build (ECO run record). The stage gives each new gate that
+a lane output drives a diode (20 diodes), and its incremental routing
+finished with 0 markers after the stage was changed to repair on the new
+nets' global routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clear and a set of one bit in the same cycle cannot be aimed at
+       from the ports, because the clear's cycle follows the crossing's
+       synchronizers. A register in which the clear wins passes a sweep of
+       single saturations and a continuous one alike.
+     - serious
+     - An RTL assertion per beam that a set is never lost, and a case that
+       clears the bit many times while the beam clamps on every sample.
+     - assertion in ``rbs_config_master``; ``refused`` (16 clears under
+       continuous saturation)
+   * - E2
+     - The fabric side answers 0x0020 with ERROR, so a patch of the core
+       side alone never reaches the register.
+     - serious
+     - The fabric-side decode takes word 8 as a core register, and the ECO
+       brings both domains' cones into the layout.
+     - every patched run that reads SATSTAT; the ECO's sign-off on
+       ``fabric_clk``
+   * - E3
+     - The release benches and model tests use 0x0020 as the unmapped
+       address. On the patched design the fabric reset during an ERROR
+       response would wait for an ERROR that never comes.
+     - serious
+     - The patch moves these probes to 0x0024 and keeps every case.
+     - ``resets``, ``refused``, the model's address decode test
+   * - E4
+     - A detector on the output value, or on the unrounded product, fires
+       on exactly 511 or -512 and still passes tests at one saturating and
+       one non-saturating gain.
+     - moderate
+     - The flag is defined on the rounded value lying outside -512 to 511.
+     - ``refused``: single samples on each rail and one step beyond, I and
+       Q, both signs
+   * - E5
+     - Filler cells have no pins, the new flops appear by name, swept gates
+       count as removed, and a repair that upsizes a start driver moves it.
+     - moderate
+     - Start cells are held dont_touch during the ECO's repair, and each
+       except row of the frozen table names its cells with a reason.
+     - the ECO's ``frozen`` check
+   * - F1
+     - Incremental detailed routing on this top has stopped on kept wires
+       at macro pins (DRT-1010) and on a pin without access (DRT-1231), and
+       the repair stage's full reroute lost 0.5 to 1.1 ns of setup.
+     - serious
+     - The stage fails on a routing error and never hands on the
+       unpatched database.
+     - the ECO stage's run record
+   * - F2
+     - The copied cones include the read-back path into the crossing's
+       response register, whose extracted slack read 0.6 ns worse than its
+       estimate in an earlier build, and the flags cross about 2.2 mm.
+     - moderate
+     - Slow drivers on near-critical new paths get a buffer, as in the
+       top's global-route stage.
+     - the ECO's sign-off ``slack`` in every mode and corner
+   * - F3
+     - The copied read-back cones take lane outputs, and the top's antenna
+       diodes beside such gates are placed only before global routing. No
+       check sees a missing one, because the lane's abstract has no antenna
+       areas.
+     - moderate
+     - Each new gate that a lane output drives gets a diode in the ECO
+       stage.
+     - the ECO stage's diode count
+   * - F4
+     - The model and the vector generator lack SATSTAT, so the bench cases
+       have no expected values, and the address map still calls 0x0020
+       unmapped.
+     - moderate
+     - SATSTAT in the model, the generator and the interface
+       specification (section 3.6).
+     - model tests; every patched run
+   * - F5
+     - A flag loaded without the BIST gate sets for samples in flight when
+       BIST starts, although no valid sample leaves.
+     - minor
+     - The flag uses exactly the output register's load condition, and an
+       assertion holds that the flag implies ``out_valid``.
+     - ``bist`` (BIST started with clamping samples in flight); the
+       assertion in ``rbs_beam_output``
+   * - F6
+     - A bit taken from the wrong beam, or a write that clears every bit,
+       survives tests that saturate all beams alike.
+     - minor
+     - Beams 0 and 2 alone saturate; read 0x5, write 0x1 and read 0x4,
+       write 0x0 and read 0x4.
+     - ``refused``
+   * - F7
+     - The start database is filled, so no site is free until the fill is
+       removed, and the flag cones copy the whole rounding adder.
+     - minor
+     - The stage removes the fill and fills again before streaming.
+     - the ECO's ``frozen`` figures
