@@ -177,6 +177,12 @@ the sign-off run passed, with the worst element at 49.9% of the LEF limit
 
 The runs used the release clone's build through the configuration's
 variables, so ``make signoff`` in this checkout, which builds the release
-and then ECO 1 from default paths, was not run. Of the project's checks on
-the ECO database, the BIST and reset simulations, flat timing and the lane
-edges were not run.
+and then ECO 1 from default paths, was not run. The remaining project
+checks then ran in this checkout on the third build, with the lane's files
+from run S: ``make eco1-bist-sim`` (all 17 macros pass, the stuck bit shows
+as fail bit 8 alone), ``make eco1-reset-sim`` on the patched RTL (no
+control output unknown), and ``make eco1-signoff-checks``, in which flat
+timing passes in every mode (setup +0.238 ns slow, hold +0.051 ns fast),
+the lane edges agree within 4.1 ps on every port, and current density
+passes. ``make eco1-handoff`` built the ECO top's hand-off views in
+``build/handoff_eco1``.

@@ -1,10 +1,289 @@
 .. ==========================================================================
-.. release.rst                   Release 1.0 build and sign-off
+.. release.rst                   Release builds and sign-off
 .. ==========================================================================
 
 =================================
-Release 1.0
+Rebanding switch releases
 =================================
+
+1 Release 1.1
+=============
+
+Release 1.1 is commit 238b59c, and its build is run S. ``make signoff``
+ran in a fresh clone of that commit whose build folder began empty, on a
+new machine with none of the earlier builds, from 21:43:53 to 23:18:43
+(1 h 35 min on 15 cores, with 8 threads a flow). It built both levels from
+synthesis to GDS and the hand-off views, judged each level in a plain
+``signoff run`` and in a ``signoff run --release``, and ran every project
+check. Both levels give SIGNOFF PASS in both runs, so the block is signed
+off. The clone's checkout was unchanged at the end (``git status`` empty),
+because the power tables of a build now go to ``build/power_report``.
+
+Run R (commit a7eb01c) was the first clean build with both levels passing.
+The files changed from a7eb01c to 238b59c are ``README.md``, the
+generated tables and maps in ``doc/power``, ``runs/function.rst``,
+``runs/rbs_top_closure.rst``, ``runs/runs.rst`` and
+``tests/power_report.mk``. None of them is read by a flow stage or by
+sign-off, and the last only moves where ``make power-report`` writes. The
+release was built again all the same, because run R's views, GDS and
+databases went with its machine, and the hand-off, the extra rule decks
+and later ECOs start from them. Every figure of run S equals run R's to
+the last digit.
+
+1.1 Stages
+----------
+
+The stage times are given in the following table, from the flow's logs.
+The lane's two sign-off runs went beside the top's build, and the top's
+two beside each other.
+
+============================== ============ ============ =============================
+Stage                          Lane         Top          Notes
+============================== ============ ============ =============================
+Synthesis                      24 s         40 s
+Floorplan and grid             4 s          17 s
+Placement                      1 min 11 s   6 min 6 s
+Clock tree                     23 s         1 min 21 s
+Global route                   1 min 8 s    3 min 34 s   overflow 0 on both
+Detailed route                 6 min 44 s   8 min 31 s   0 violations on both
+Repair stage                   --           27 s         top: nothing to repair
+Final report and GDS           50 s         2 min 24 s
+Views                          8 min        1 min        three corners a session each
+Sign-off, plain run            18 min       22 min
+Sign-off, release run          8 min        22 min       lane: main and extra decks
+============================== ============ ============ =============================
+
+1.2 Verdicts
+------------
+
+The verdict lines as the tool printed them are given below.
+
+.. code-block:: text
+
+   rbs_lane, plain:      SIGNOFF PASS rbs_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   rbs_lane, --release:  SIGNOFF PASS rbs_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   rbs_top, plain:       SIGNOFF PASS rbs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   rbs_top, --release:   SIGNOFF PASS rbs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check has nothing to compare in a clone outside the project's
+own checkout. In the project's checkout, ``signoff lock`` gives LOCK PASS
+(39 locked files, none missing or changed). Both record checks pass
+against ``runs/signoff.csv`` (19 items of the lane, 20 of the top).
+
+1.3 Figures
+-----------
+
+The main figures of both levels are given in the following table.
+
+=============================== ===================== =========================
+Figure                          ``rbs_lane``          ``rbs_top``
+=============================== ===================== =========================
+Setup slack, worst              +0.18921 ns           +0.70162 ns
+Hold slack, worst               +0.055325 ns          +0.054675 ns
+Timed endpoints                 18,728                19,703
+Die area                        914,080 um2           8,086,400 um2
+Cell area                       380,470 um2           425,300 um2 (top cells)
+Cells at synthesis              19,953                21,110
+Power, peak workload            40.051 mW             244.13 mW with the lanes
+Static IR drop, worst rail      0.104%                0.904% (VSS), 0.798% (VDD)
+DRC markers, LVS, antennas      0, clean, 0           0 on the main decks, 12 of
+                                                      12 clean, 0
+Mutants caught, all and control 30 of 30, 16 of 20    27 of 30, 18 of 20
+=============================== ===================== =========================
+
+The two levels' drops at 1.25 times the peak workload sum to 1.128% on VDD
+and 1.260% on VSS, within the 2% budget (``doc/power``).
+
+1.4 Own checks
+--------------
+
+The project's own checks in the same make run gave the results in the
+following table.
+
+========================== ======================================================
+Check                      Result
+========================== ======================================================
+Model tests                pass (19 lane and 20 top model tests)
+Reset simulation           pass: lane 429 samples of 12 control outputs, top
+                           1,080 of 15, none unknown
+Macro reset                pass: lane 2 macros, top 17 macros (4,470 pin bits)
+Scan shift                 pass: the lane's 4 chains (up to 612 flops) and the
+                           top's 20 (up to 685)
+BIST through the TAP       pass on all 17 macros; a stuck bit in
+                           RM_IHPSG13_2P_256x32_c2_bm_bist shows as fail bit 8
+                           alone
+Flat timing                pass in every mode: setup +0.549 ns (slow), hold
+                           +0.054 ns (fast)
+Lane edges (edge-views)    pass: views and flat timing within 4.0 ps on every
+                           lane port
+Current density            pass at 1.25 times peak: top worst 50.2%, lane worst
+                           26.6% of the LEF limit
+Power tables               written to ``build/power_report/tables``
+========================== ======================================================
+
+1.5 Extra rule decks of the top
+-------------------------------
+
+The kit's extra rules ran on run S's GDS in a drc run of their own
+(``make top-extra-decks`` at commit 8fa1a35, here with the same command
+in run S's clone: the top's configuration with ``extra_rules = true``,
+``--only drc -j 6``, patience 3, which gives each part a time-out of 9 h).
+A first start at 22:32 was stopped after 12 minutes, because with the
+release build's two top sign-off runs beside it the machine had 6 GB of
+memory left. The run started again at 22:52 and held the GDS to the
+database until 22:58. The tool cuts the extra deck into six parts, each
+run flat on one thread, and runs at most four decks at a time. The
+outcome of each deck is given in the following table.
+
+=============== ========================================= ======== ========== =======
+Deck            Rules                                     Started  Ended      Markers
+=============== ========================================= ======== ========== =======
+extra, part 0   front end, fill and the rest (194 rules)  22:58    01:54      0
+extra, part 1   LU.a                                      22:58    23:26      0
+extra, part 2   LU.d                                      22:58    23:08      0
+extra, part 3   LU.d1                                     23:28    23:39      0
+extra, part 4   LU.c and LU.c1                            22:58    not ended  --        
+extra, part 5   metal and via rules (93 rules)            23:26    23:32      0
+wells           NW, NBL (main deck)                       23:08    23:17      0
+front           front end (main deck, tiled)              23:17    23:23      0
+back            back end (main deck, tiled)               23:23    23:28      0
+=============== ========================================= ======== ========== =======
+
+Part 0 took 2 h 55 min (10,528 s by the deck's own line). Part 4, which
+holds only LU.c and LU.c1, had not ended at 03:23, after 4 h 24 min at
+full use of its core, and was stopped there to land this record. It is the
+first of two attempts for that part, with the tool's own set-up. The part logs give no progress while a part runs, because the
+deck's output is buffered until the end, so the time per rule was measured
+on clips of the same GDS with the tool's own part decks and KLayout's
+verbose timing, flat on one thread. Two rules take most of the time, and
+both grow with the square of the row length.
+
+============================== ============ ============ ============
+Clip (um)                      560 x 450    1,120 x 450  560 x 900
+============================== ============ ============ ============
+Part 0, Act.c (``enclosed``)   39 s of 101  158 s of 279 76 s of 196
+Part 4, LU.c (``interacting``) 56 s of 77   198 s of 248 101 s of 150
+============================== ============ ============ ============
+
+Doubling the clip's height doubles both, and doubling its width makes them
+four times longer. The cause is in the cells: every standard cell and
+filler carries an Activ tie strip along its top and bottom edges, and in a
+row of abutted cells these merge into one polygon as long as the row.
+Act.c checks each gate's poly against that merged Activ, and LU.c grows
+each tie contact inside it step by step (``enlarge_inside`` in 0.21 um
+steps up to 6 um) and selects the Activ that touches a gate. In flat mode
+each such step works on the row-long polygons, so the time follows the
+number of rows times the square of their length. Filler cells add rows of
+tie strip but no new kind of shape, and the grid vias play no part in
+these two rules.
+
+A second attempt at part 4 needs a different set-up with a reason: the
+measured cause points to a layout whose tie strips are cut into shorter
+pieces, or to a tiled run of the latch-up rules, which the sign-off
+command's set-up does not offer. Neither was tried. So every deck of the
+top but part 4 of the extra rules ends with 0 markers on the release GDS,
+and part 4 (LU.c, LU.c1) has no verdict. The top's sign-off keeps the decks
+as a release of over 10,000 cells runs them.
+1.6 Hand-off views
+------------------
+
+``make handoff`` collected the views of both levels in ``build/handoff``
+during run S. Their SHA-256 sums, from ``build/handoff/SHA256SUMS`` as the
+target wrote it, are given below.
+
+.. code-block:: text
+
+   5724bad676eebec56bb8215ee76f639ec74cac6774d492c1f3f9e4d7f2e21771  rbs_lane/rbs_lane.gds
+   23a188b7703dfdd7cfcd1b9d1fc6b0319815c3b417bf2cd54e742ae9ecbf9cdf  rbs_lane/rbs_lane.lef
+   1e8d5f42c2db7ee436075aca872d8ed5e7f2004e1b449dfa6168f27a7b11b704  rbs_lane/rbs_lane.odb
+   35beaa439e7b64649b60a2c46db27716cb9e4114ef081b6d60609ea171fc9036  rbs_lane/rbs_lane.sdc
+   82e7bb3a51c1ebf2fd48d196745f0b7dc67cd4292fd1723aa0a389e505fca834  rbs_lane/rbs_lane.v
+   3a92ff01ac50b25cd14953b5c2d8945a904d1d97756314e71921c97c51e67902  rbs_lane/rbs_lane_fast.lib
+   b444478038ea56e36c0fdfa98b46c53cf65aa872dd75bd8a74f9d56309037fc9  rbs_lane/rbs_lane_fast.spef
+   410784ca85e3ff4642112920bdd90e93f187a278176369a020968232e82a3cef  rbs_lane/rbs_lane_func.sdc
+   c3bd8bde64022fac58921b3c4ec051bd462cb2f4b32393fbfe3fb2650ff458cd  rbs_lane/rbs_lane_mbist.sdc
+   56e6a2721214297a410dabf6fe77c50cb61bfab978002330c9ccb7d8d7769343  rbs_lane/rbs_lane_pins.txt
+   5b5247ebe6121509bd23446769044c239c6da52de35985d5b4d7a7bf24db66ce  rbs_lane/rbs_lane_shift.sdc
+   1f57e76bf37adfb12201e721d490f6f3a2836b3f93694163e24c8a643ec62748  rbs_lane/rbs_lane_slow.lib
+   c1f53f768476de966f7c1aeb1e8d587b0c537e9c551bdd016ff29c3b36b98b63  rbs_lane/rbs_lane_slow.spef
+   3b67ff8f3cc37603143f8589401a8c0585e649aedf2b30366cfd17b499cde062  rbs_lane/rbs_lane_typ.lib
+   ac0866c8dac2010ae095b7faa7cb419c04727d8156ac419379b49dde8e289985  rbs_lane/rbs_lane_typ.spef
+   dfc8693aacf7c24e4657b46c307f4464e585d35f313da77b3d4512ff9264fe39  rbs_top/rbs_top.gds
+   091243c408d091c9c1c2287a361384a852e8af128865046b6bb2cf3bb2de05d8  rbs_top/rbs_top.lef
+   29381e0e1f44a6df57d333211977c04d1730a669084c47271349d190fa4c6d58  rbs_top/rbs_top.odb
+   3ee5cd2f7e25ec216405f5d3d008b31bd50cac87b7bce6e4a10783adfc2b7167  rbs_top/rbs_top.sdc
+   9e317570e59093b32389282f16d3d33e7bbab6ad5f5a65937263115bb6ee3c5c  rbs_top/rbs_top.v
+   addc0f781dda79a5dc891e3b15205e3830eca7910390c571d6b926c224380563  rbs_top/rbs_top_fast.lib
+   32f736d4613eb3ee01c1a155cf865de6bc7efd33860dcda05f16532c766ee0cf  rbs_top/rbs_top_fast.spef
+   d0016291703634cc7314a8856cfb833051b55f84d183671278ea55142949d389  rbs_top/rbs_top_func.sdc
+   1f1a1568515b67b79dfc62447c39382e3de98904f456231310d0d44a7cab1c5a  rbs_top/rbs_top_mbist.sdc
+   d990723b6452006a65fd7d7e20494a0dca51259aa0022186fb42da5a8636c0d5  rbs_top/rbs_top_pins.txt
+   cf002246c55b635e2f22cfb9bd11a78a644c7a2cfa40d584fb8f47996b07f455  rbs_top/rbs_top_shift.sdc
+   eaad6d47017b22632e01292d410627af1fd137065a038af989f559e247720b8b  rbs_top/rbs_top_slow.lib
+   1e4f49c578abf95cf3664a995e0aad07b095a5a09f5380d05816bbde6950e912  rbs_top/rbs_top_slow.spef
+   88c4122456d676b00ebe4f7b31336f7075e5bbba8d5a8ff160b7f92e625a092e  rbs_top/rbs_top_typ.lib
+   22786658e438f51d14ab2b2328314b9af1960e5534aed1142a50147f61501732  rbs_top/rbs_top_typ.spef
+
+2 Release 1.2 (ECO 1), in preparation
+=====================================
+
+Release 1.2 is to be release 1.1 with ECO 1, the per-beam saturation flag
+(Rebanding switch functional ECOs, section 1), brought into the released
+top by a scripted stage. It is not cut yet. Its sign-off configuration,
+``signoff/rbs_top_eco1.toml``, gave ``SIGNOFF PASS rbs_top-eco1: 31
+passed; not applicable: rebuilt, faults, record`` on the third build of
+the stage, which started from run S's routed top in run S's clone
+(``ECO1_START_BUILD`` and the configuration's ``start_build``,
+``lane_views`` and ``lane_report`` pointed there), at commit d9e2410 and
+again at ee49cff with the same figures (ECO run record). The one clean
+``make signoff`` that builds release 1.1 and then the ECO from an empty
+build folder, which the release needs, has not run.
+
+The ECO's figures are given in the following table.
+
+============================ ==============================================
+Figure                       ECO 1, third build
+============================ ==============================================
+Cells added, removed         1,684 (goal at most 2,096), 80
+Cells moved, resized         0, 0
+Nets rerouted                3,047
+``core_clk`` setup, hold     +0.238 ns, +0.052 ns
+``fabric_clk`` setup, hold   +4.575 ns, +0.095 ns
+``test_clk`` setup, hold     +17.941 ns, +0.099 ns
+Static IR drop               0.906% (10.9 mV)
+Power, peak workload         245.0 mW
+DRC, LVS, antennas           0 markers on the main decks, pass, 0
+============================ ==============================================
+
+The project's checks ran again on the third build's database, in this
+checkout with the lane's files taken from run S, and gave the results in
+the following table.
+
+========================== ======================================================
+Check                      Result
+========================== ======================================================
+Scan shift                 pass: 20 chains, up to 689 flops; chains 16 and 17
+                           hold the 8 new flops (687 and 689)
+BIST through the TAP       pass on all 17 macros; the stuck bit shows as fail bit
+                           8 alone
+Reset simulation           pass on the patched RTL: 1,080 samples of 15 control
+                           outputs, none unknown
+Flat timing                pass in every mode: setup +0.238 ns (slow), hold
+                           +0.051 ns (fast)
+Lane edges (edge-views)    pass: views and flat timing within 4.1 ps on every
+                           lane port
+Current density            pass at 1.25 times peak: worst 49.9% of the LEF limit
+========================== ======================================================
+
+``make eco1-handoff`` built the ECO top's views in ``build/handoff_eco1``
+(database, GDS, LEF, Liberty and SPEF at three corners, netlist, SDC per
+mode, pin order); the lane's views stay release 1.1's. The SHA-256 of the
+GDS is b02e2d0f5b6909eac54c20faefb83bdcd1958c25d3bab0260213939cbd930948
+and of the database
+02809d5ae0c272bc56acd724d9d7d2e1bc814f105a0c5e2aaef765e9daf9af8b.
+
+3 Release 1.0
+=============
 
 Release 1.0 is commit 823f7d2. It was built by ``make signoff
 SIGNOFF_RECORD=--record`` in a fresh clone of that commit with an empty
@@ -12,10 +291,10 @@ build folder, from synthesis to GDS and the hand-off views for both levels,
 on 15 cores, from 23:02 to about 03:10. Each level was judged twice, by a plain
 ``signoff run`` with ``--record`` and by a ``signoff run --release``. The
 block is not signed off: the lane passes, and the top fails on the rows
-listed in section 3.
+listed in section 3.3.
 
-1 Stages
-========
+3.1 Stages
+----------
 
 The stage times are given in the following table, from the flow's logs.
 The lane's sign-off runs went beside the top's build, and the top's two
@@ -44,8 +323,8 @@ clone's build folder by a stopped earlier build of the same lane (a routed
 database and a router report) were removed before the routing stage that
 writes them ran.
 
-2 Verdicts
-==========
+3.2 Verdicts
+------------
 
 The verdicts are given in the following table.
 
@@ -90,8 +369,8 @@ electrical OPEN, every failing item under its row. A plain run of the top
 would then be left with open rows only (electrical, sdc, mutants); its
 release run fails on them all the same.
 
-3 Figures
-=========
+3.3 Figures
+-----------
 
 The main figures of both levels are given in the following table. The
 top's power counts each lane at its own run's power, since the lane's run
@@ -127,8 +406,8 @@ The rows that stand are these, each with its cause in ``signoff/pending``:
   ``core_clk`` is 18.5 ns against the check's 8.5 ns;
 - mutants: 25 of 30 against a bar of 26.
 
-4 Own checks
-============
+3.4 Own checks
+--------------
 
 The project's own checks on the release build gave the results in the
 following table.
