@@ -590,3 +590,32 @@ and gains are reset and no page is committed, so software repeats steps 3
 to 6 and may commit a page that it wrote before. After a fabric reset alone
 the core runs on, and software waits for MAPSTAT bit 17 before any MAP write
 or MAPCOMMIT.
+
+8 Release 1.2 (ECO 1)
+=====================
+
+Release 1.2 is release 1.1 with ECO 1 on the top: SATSTAT at 0x0020, one
+sticky saturation bit per output beam (interface specification, section
+3.6). The lane and its views are release 1.1's. ``make eco1-handoff``
+builds the ECO top's views, the same kinds as in section 1.2, into
+``build/handoff_eco1``. In run T (release record, section 2) they compare
+with release 1.1's top views as given in the following table.
+
+============================== ============================================
+View                           Against release 1.1
+============================== ============================================
+LEF, pin order, committed SDC  equal byte for byte: outline, pins and their
+                               order do not change
+SDC, flat, per mode            the same port budgets; each names another
+                               register clock pin as its reference
+Database, GDS, netlist         changed: 1,685 cells added and 80 removed,
+                               no cell of release 1.1 moved
+Liberty, SPEF                  changed with the netlist and routing
+============================== ============================================
+
+The top's scan chains 16 and 17 grow from 684 to 687 and 689 flops with the
+eight new flops; chains 18 and 19 keep 685 and 174, and the lanes' chains
+are unchanged. Supply taps, outline and clock ports are release 1.1's. In
+run T the ECO top's worst setup slack at the slow corner is +0.184 ns
+(``core_clk``, beam 2's flag), against +0.702 ns in release 1.1; its worst
+hold is +0.052 ns (+0.055 ns), and its static drop 0.906% (0.904%).

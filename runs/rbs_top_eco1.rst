@@ -186,3 +186,38 @@ timing passes in every mode (setup +0.238 ns slow, hold +0.051 ns fast),
 the lane edges agree within 4.1 ps on every port, and current density
 passes. ``make eco1-handoff`` built the ECO top's hand-off views in
 ``build/handoff_eco1``.
+
+7 Release build (run T)
+=======================
+
+One clean ``make signoff`` at e8e02f9 (run T, release record section 2)
+rebuilt release 1.1 with databases equal to run S's, then built the stage
+on that database, judged it and ran its checks: ``SIGNOFF PASS
+rbs_top-eco1: 31 passed; not applicable: lock, rebuilt, faults``, now with
+the record check compared against this record's rows. Its figures differ a
+little from the third build's: 1,685 cells added (1,684), 3,072 nets
+rerouted (3,047), setup +0.18363 ns (+0.238) on the same path of beam 2's
+clamp flag, hold +0.051565 ns (+0.052). The start database and the lane's
+views were equal to the third build's; the synthesized netlists differ only
+in their source-path attributes, which name the checkout's folder, and the
+stage's list of new cells differs first in one relay buffer's counter (490
+in run T, 6 in the third build). The cause of the divergence was not found,
+so the stage is repeatable within one checkout's path at best; it is
+listed as a weakness.
+
+The slack table of section 4 came from a query whose grouping of paths
+into clocks was not recorded, and it cannot be repeated. Read from the
+sign-off run's timing tables with each endpoint under the clock of the
+register that it belongs to (macro and port endpoints left out), the
+worst slack over ``func`` and ``mbist`` is given in the following table in
+ns, for the third build and for run T.
+
+============== =================== ===================
+Clock          Third build         Run T
+               setup slow / hold   setup slow / hold
+               fast                fast
+============== =================== ===================
+``core_clk``   +0.238 / +0.052     +0.184 / +0.052
+``fabric_clk`` +2.939 / +0.095     +2.912 / +0.095
+``test_clk``   +6.492 / +0.099     +6.395 / +0.099
+============== =================== ===================

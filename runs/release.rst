@@ -184,6 +184,7 @@ command's set-up does not offer. Neither was tried. So every deck of the
 top but part 4 of the extra rules ends with 0 markers on the release GDS,
 and part 4 (LU.c, LU.c1) has no verdict. The top's sign-off keeps the decks
 as a release of over 10,000 cells runs them.
+
 1.6 Hand-off views
 ------------------
 
@@ -224,63 +225,185 @@ target wrote it, are given below.
    88c4122456d676b00ebe4f7b31336f7075e5bbba8d5a8ff160b7f92e625a092e  rbs_top/rbs_top_typ.lib
    22786658e438f51d14ab2b2328314b9af1960e5534aed1142a50147f61501732  rbs_top/rbs_top_typ.spef
 
-2 Release 1.2 (ECO 1), in preparation
-=====================================
+2 Release 1.2 (ECO 1)
+=====================
 
-Release 1.2 is to be release 1.1 with ECO 1, the per-beam saturation flag
-(Rebanding switch functional ECOs, section 1), brought into the released
-top by a scripted stage. It is not cut yet. Its sign-off configuration,
-``signoff/rbs_top_eco1.toml``, gave ``SIGNOFF PASS rbs_top-eco1: 31
-passed; not applicable: rebuilt, faults, record`` on the third build of
-the stage, which started from run S's routed top in run S's clone
-(``ECO1_START_BUILD`` and the configuration's ``start_build``,
-``lane_views`` and ``lane_report`` pointed there), at commit d9e2410 and
-again at ee49cff with the same figures (ECO run record). The one clean
-``make signoff`` that builds release 1.1 and then the ECO from an empty
-build folder, which the release needs, has not run.
+Release 1.2 is commit e8e02f9, and its build is run T: release 1.1 with
+ECO 1, the per-beam saturation flag (Rebanding switch functional ECOs,
+section 1), brought into the released top by a scripted stage. ``make
+signoff`` ran in a fresh clone of that commit whose build folder began
+empty, from 03:41:03 to 06:21:14 (2 h 40 min, exit 0), on cores 0 to 11
+(``taskset``), with 8 threads a flow, while the top's extra rule decks ran
+on the other three cores (section 1.5). It rebuilt both levels of release
+1.1, judged each level in a plain and in a ``--release`` run, ran the
+project checks, and then built the ECO stage on the rebuilt top, judged it
+with its own configuration, built its hand-off views and ran its project
+checks. The clone's checkout was unchanged at the end (``git status``
+empty).
 
-The ECO's figures are given in the following table.
+2.1 Release 1.1 rebuilt
+-----------------------
 
-============================ ==============================================
-Figure                       ECO 1, third build
-============================ ==============================================
-Cells added, removed         1,684 (goal at most 2,096), 80
-Cells moved, resized         0, 0
-Nets rerouted                3,047
-``core_clk`` setup, hold     +0.238 ns, +0.052 ns
-``fabric_clk`` setup, hold   +4.575 ns, +0.095 ns
-``test_clk`` setup, hold     +17.941 ns, +0.099 ns
-Static IR drop               0.906% (10.9 mV)
-Power, peak workload         245.0 mW
-DRC, LVS, antennas           0 markers on the main decks, pass, 0
-============================ ==============================================
+The files changed from 238b59c to e8e02f9 are the ECO's own (``eco/``,
+``flow/rbs_top_eco1.mk``, ``flow/rbs_top_eco1/``, ``flow/eco1_handoff.mk``,
+``signoff/rbs_top_eco1.toml``, ``tests/eco1_checks.mk``),
+``flow/extra_decks.mk``, the ``Makefile`` (whose ``signoff`` target gained
+the ECO's steps after the release's), ``runs/signoff.csv`` (the ECO's
+rows) and documents. The rebuild shows that none of them moves release
+1.1: both final databases are equal to run S's byte for byte (SHA-256 of
+the lane's ``final.odb`` 1e8d5f42...b704, of the top's 29381e0e...6d58,
+as in section 1.6), and the top's GDS differs from run S's only in the
+date fields of its 534 library and structure headers (equal once these are
+zeroed). The lane's views are equal byte for byte too, but for the same
+date fields in its GDS and the date line of its SPEF.
 
-The project's checks ran again on the third build's database, in this
-checkout with the lane's files taken from run S, and gave the results in
-the following table.
+The verdict lines of release 1.1's two levels, as the tool printed them in
+run T, are given below. The record checks pass against
+``runs/signoff.csv``, which now also holds the ECO's rows.
+
+.. code-block:: text
+
+   rbs_lane, plain:      SIGNOFF PASS rbs_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   rbs_lane, --release:  SIGNOFF PASS rbs_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   rbs_top, plain:       SIGNOFF PASS rbs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   rbs_top, --release:   SIGNOFF PASS rbs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Every figure of section 1.3 came out the same to the last digit (lane
+setup +0.189205 ns and hold +0.055325 ns, 40.051 mW, IR 0.1045%; top
++0.701621 ns and +0.054675 ns, 244.13 mW, IR 0.904%), and so did the
+project checks of section 1.4: model tests, reset simulation, macro reset,
+scan shift (4 and 20 chains), BIST, flat timing (+0.549 ns, +0.054 ns) and
+the lane edges, and current density.
+
+2.2 The ECO stage
+-----------------
+
+The ECO stage (``make eco1-final``) ran from 05:24:57 to 05:43:59 on the
+rebuilt top's final database, as given in the following table.
+
+============================== ========== ==========================================
+Step                           Time       Notes
+============================== ========== ==========================================
+Patched sources, synthesis     16 s       21,095 cells
+Cone copy, sweep, placement,   2 min 40 s 8 new flops among 1,629 new cells
+clock leaves, scan stitch
+Repair and incremental routes  8 min 47 s 29,128 start cells held; global-route
+                                          overflow 2 (Metal2, Metal4)
+Antenna rounds, fill           4 min 34 s
+Final report, GDS              2 min 36 s
+============================== ========== ==========================================
+
+2.3 Verdicts of the ECO
+-----------------------
+
+The ECO's verdict lines are given below: the plain run that ``make
+signoff`` makes, and a ``--release`` run made by hand in the same build
+with its own ``--out`` from 06:06 to 06:28, beside the ECO's checks
+(``signoff run signoff/rbs_top_eco1.toml --release --out
+build/signoff/release/rbs_top_eco1``).
+
+.. code-block:: text
+
+   rbs_top-eco1, plain:      SIGNOFF PASS rbs_top-eco1: 31 passed; not applicable: lock, rebuilt, faults
+   rbs_top-eco1, --release:  SIGNOFF PASS rbs_top-eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+The record check now passes against the ECO's rows in
+``runs/signoff.csv`` (hold 0.051565 ns against 0.051621 recorded, within
+the tool's tolerance); on the third build it had nothing to compare.
+
+2.4 Figures of the ECO
+----------------------
+
+The ECO's figures in run T are given in the following table, beside the
+third development build's (ECO run record).
+
+============================ ========================== ==========================
+Figure                       Run T (release 1.2)        Third build
+============================ ========================== ==========================
+Cells added, removed         1,685 (goal at most        1,684, 80
+                             2,096), 80
+Cells moved, resized         0, 0                       0, 0
+Nets rerouted                3,072                      3,047
+Setup, worst (slow)          +0.18363 ns                +0.238 ns
+Hold, worst (fast)           +0.051565 ns               +0.052 ns
+Static IR drop               0.906% (10.87 mV)          0.906%
+Power, peak workload         245.01 mW                  245.0 mW
+Cell area, top cells         440,270 um2                440,266 um2
+DRC, LVS, antennas           0 markers (main decks),    the same
+                             pass, 0
+============================ ========================== ==========================
+
+The worst setup path is the same in both, beam 2's clamp flag
+(``g_beam[2].u_beam.low_i[8]`` to ``out_saturated``). The two builds
+differ because the stage is not repeatable from one checkout to another:
+from the same start database and the same patched sources, the cell list
+that the stage inserts differs in one relay buffer's name (its counter
+reached 490 in run T and 6 in the third build), and routing diverges from
+there. The synthesized netlists differ only in their source-path
+attributes, which name the checkout's folder. The cause was not found; both
+builds sign off, and run T is the release's.
+
+The slack of each clock, worst over the modes ``func`` and ``mbist``, is
+given in the following table in ns. Each endpoint counts under the clock
+of the register that it belongs to, from the sign-off run's timing tables;
+endpoints on macros and ports are left out (their worst is +0.683 ns
+setup at the slow corner and +0.084 ns hold at the fast).
+
+============== ========== ========== ========== ========== ========== ==========
+Clock          Setup slow Hold slow  Setup typ. Hold typ.  Setup fast Hold fast
+============== ========== ========== ========== ========== ========== ==========
+``core_clk``   +0.184     +0.299     +2.930     +0.153     +3.352     +0.052
+``fabric_clk`` +2.912     +0.325     +5.121     +0.173     +6.366     +0.095
+``test_clk``   +6.395     +0.312     +7.256     +0.176     +7.733     +0.099
+============== ========== ========== ========== ========== ========== ==========
+
+2.5 Project checks on the ECO
+-----------------------------
+
+``make eco1-checks`` in the same make run gave the results in the
+following table.
 
 ========================== ======================================================
 Check                      Result
 ========================== ======================================================
-Scan shift                 pass: 20 chains, up to 689 flops; chains 16 and 17
-                           hold the 8 new flops (687 and 689)
+Scan shift                 pass: 20 chains, up to 689 flops, lengths as stitched
+                           (chains 16 and 17 hold the 8 new flops)
 BIST through the TAP       pass on all 17 macros; the stuck bit shows as fail bit
                            8 alone
 Reset simulation           pass on the patched RTL: 1,080 samples of 15 control
                            outputs, none unknown
-Flat timing                pass in every mode: setup +0.238 ns (slow), hold
+Flat timing                pass in every mode: setup +0.184 ns (slow), hold
                            +0.051 ns (fast)
-Lane edges (edge-views)    pass: views and flat timing within 4.1 ps on every
+Lane edges (edge-views)    pass: views and flat timing within 3.7 ps on every
                            lane port
-Current density            pass at 1.25 times peak: worst 49.9% of the LEF limit
+Current density            pass at 1.25 times peak: worst 50.5% of the LEF limit
+                           (VSS, Metal1)
 ========================== ======================================================
 
-``make eco1-handoff`` built the ECO top's views in ``build/handoff_eco1``
-(database, GDS, LEF, Liberty and SPEF at three corners, netlist, SDC per
-mode, pin order); the lane's views stay release 1.1's. The SHA-256 of the
-GDS is b02e2d0f5b6909eac54c20faefb83bdcd1958c25d3bab0260213939cbd930948
-and of the database
-02809d5ae0c272bc56acd724d9d7d2e1bc814f105a0c5e2aaef765e9daf9af8b.
+2.6 Hand-off views of the ECO
+-----------------------------
+
+``make eco1-handoff`` built the ECO top's views in ``build/handoff_eco1``;
+the lane's views are release 1.1's (section 1.6). Their SHA-256 sums, from
+``build/handoff_eco1/SHA256SUMS`` as the target wrote it, are given below.
+
+.. code-block:: text
+
+   50fa51c3a784f74b0b0785345cc15ab3e827062d608e20a8d9ffa6ecac2dd5f2  rbs_top/rbs_top.gds
+   091243c408d091c9c1c2287a361384a852e8af128865046b6bb2cf3bb2de05d8  rbs_top/rbs_top.lef
+   3201ce8e67a6667bd72a6dd3b18ba8b8acfa5b671ba8cb0fc40fe20744197683  rbs_top/rbs_top.odb
+   3ee5cd2f7e25ec216405f5d3d008b31bd50cac87b7bce6e4a10783adfc2b7167  rbs_top/rbs_top.sdc
+   3a49321c44e056a535071bb186aaf82aa2eae0ca315ae2c81a740f73b4d53010  rbs_top/rbs_top.v
+   6311c7eb588f208980d8b13901e19dc2b99e96b8d82f39cbcb23c21262ec1f07  rbs_top/rbs_top_fast.lib
+   df4383043750f13374ced0b711a2604782648c24e580511bbce2e86c61efa923  rbs_top/rbs_top_fast.spef
+   cb839a4501e27976e7b0058e5f570ba89ea3771325ebaf3e9dbf8adcaea26c43  rbs_top/rbs_top_func.sdc
+   a9b46b0f86b5fccbca98c1b2229e513679f7c5da95587bc539ac1e6ed77d99e1  rbs_top/rbs_top_mbist.sdc
+   d990723b6452006a65fd7d7e20494a0dca51259aa0022186fb42da5a8636c0d5  rbs_top/rbs_top_pins.txt
+   42debd8e045ba76753fdbe61018ef67dc48cc2776a65dfb413b7501b45eeab5c  rbs_top/rbs_top_shift.sdc
+   7ae3833d97283357d40a7a9b5af52b8d43efe6a30fb791c955a25810300ec43c  rbs_top/rbs_top_slow.lib
+   f847be2616e91f07c91c21d029d0b7dee68887937e24fb2e16c89735d1f33d19  rbs_top/rbs_top_slow.spef
+   9dbcd9d238bbba3b8f25dd7c11b125ede5ba9b6c6ea8e554bc535542bf202ce8  rbs_top/rbs_top_typ.lib
+   e3245745605bf96468421fade6fb4348a7efc897f61bc54322bebb5dc60aeca2  rbs_top/rbs_top_typ.spef
 
 3 Release 1.0
 =============
@@ -328,17 +451,17 @@ writes them ran.
 
 The verdicts are given in the following table.
 
-============ ================== =============================================
-Level        Run                Verdict
-============ ================== =============================================
+============ =================== =============================================
+Level        Run                 Verdict
+============ =================== =============================================
 ``rbs_lane`` plain, ``--record`` SIGNOFF PASS, 30 checks passed
-``rbs_lane`` ``--release``      SIGNOFF PASS, 30 checks passed, record within
-                                2% of ``runs/signoff.csv``
+``rbs_lane`` ``--release``       SIGNOFF PASS, 30 checks passed, record within
+                                 2% of ``runs/signoff.csv``
 ``rbs_top``  plain, ``--record`` SIGNOFF FAIL: failed clocks, electrical; open
-                                mutants, sdc; 26 checks passed
-``rbs_top``  ``--release``      SIGNOFF FAIL: failed mutants, clocks,
-                                electrical, sdc; 27 checks passed
-============ ================== =============================================
+                                 mutants, sdc; 26 checks passed
+``rbs_top``  ``--release``       SIGNOFF FAIL: failed mutants, clocks,
+                                 electrical, sdc; 27 checks passed
+============ =================== =============================================
 
 The top's summary lines of the plain run are given below.
 

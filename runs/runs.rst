@@ -82,6 +82,9 @@ top_route_S     238b59c rbs_top   sign-off     +0.702   0.000   +0.055   0     0
 eco1_route_1    293d52a rbs_top   sign-off     -0.998   -4.845  --       --    not ended    --
 eco1_route_2    b544fba rbs_top   sign-off     -0.043   -0.043  +0.060   --    0            440,257
 eco1_route_3    ad548ce rbs_top   sign-off     +0.238   0.000   +0.052   2     0            440,266
+lane_signoff_T  e8e02f9 rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
+top_route_T     e8e02f9 rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
+eco1_route_T    e8e02f9 rbs_top   sign-off     +0.184   0.000   +0.052   2     0            440,270
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -121,6 +124,12 @@ a7eb01c, which changes no stage input (closure record, sections 37 and
 The ``eco1_*`` rows are the three builds of ECO 1 on run S's routed top
 (``rbs_top_eco1.rst``). The third build's overflow is that of the global
 routes of the new and changed nets alone.
+
+Run T is the release 1.2 build: one ``make signoff`` at commit e8e02f9, in
+a fresh clone whose build folder began empty, rebuilt release 1.1 with
+databases equal to run S's byte for byte, and then ECO 1 on the rebuilt
+top (release record, section 2). Its ECO overflow, too, is that of the new
+and changed nets' global routes.
 
 Run N's rows come from one build in which every stage of both levels was
 made at commit 62a3a96 (closure record, sections 17 to 20).

@@ -13,21 +13,25 @@ standard cells in all (run S), where the plan estimated 86,000 instances.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-**Status: signed off at release 1.1**, commit 238b59c, build run S. One
-`make signoff` in a fresh clone with an empty build folder gave SIGNOFF
-PASS for both levels, in the plain and in the `--release` run, and every
-project check passed (`runs/release.rst`, section 1).
+**Status: signed off at release 1.2**, commit e8e02f9, build run T:
+release 1.1's lane and top, rebuilt equal to run S, with ECO 1 on the top.
+One `make signoff` in a fresh clone with an empty build folder gave SIGNOFF
+PASS for both levels, in the plain and in the `--release` run, and for the
+ECO top in its own configuration (a `--release` run of it, by hand on the
+same build, passed too); every project check passed on the released top
+and on the ECO top (`runs/release.rst`, section 2). Release 1.1 (commit 238b59c, run S) stays signed off as it was.
 The top's sign-off runs the kit's main rule decks only, as a release run of
 a design over 10,000 cells does. In a run of their own on the release GDS
 (`make top-extra-decks`), the kit's extra rules ended with 0 markers in
-every part but the latch-up rules LU.c and LU.c1, which had not ended after
-4 h 24 min and have no verdict (`runs/release.rst`, section 1.5).
+every part but the latch-up rules LU.c and LU.c1, which had not ended in a
+first attempt of 4 h 24 min (`runs/release.rst`, section 1.5).
 
 ## Targets and results
 
 The targets are the specification's, but for the lane-edge row, which is
 the project's own check. Every figure is from run S and its sign-off runs
-and project checks.
+and project checks; run T rebuilt them to the last digit. ECO 1's figures
+follow in the next section.
 
 | Target | Specification | Measured (run S) |
 |---|---|---|
@@ -57,28 +61,32 @@ and project checks.
 
 ECO 1 adds SATSTAT (0x0020), one sticky saturation bit per output beam, to
 the released top as a patch (`eco/saturation_flag.patch`) and a scripted
-stage on release 1.1's routed database (`doc/eco.rst`). Its own sign-off
-configuration, `signoff/rbs_top_eco1.toml`, gave SIGNOFF PASS (31 passed,
-frozen check included) on a development build from run S's database
-(`runs/rbs_top_eco1.rst`). Release 1.2 is not cut yet, because one clean
-`make signoff` that builds release 1.1 and then the ECO has not run.
+stage on release 1.1's routed database (`doc/eco.rst`). The lane is
+untouched. Its own sign-off configuration, `signoff/rbs_top_eco1.toml`,
+holds the start's outline, pins, pin order, placement and clock tree
+(`[frozen]`) and states the ECO's goals. The figures are from run T, the
+release 1.2 build (`runs/release.rst`, section 2).
 
-| Target | Goal | Measured (ECO 1, third build) |
+| Target | Goal | Measured (run T) |
 |---|---|---|
-| Cells added | at most 2,096 (twice the 1,048 cone cells) | 1,684; 80 swept, 0 moved, 0 resized |
-| Nets rerouted | -- | 3,047 |
-| `core_clk` setup / hold | positive in every mode and corner | +0.238 / +0.052 ns (release +0.702 / +0.055) |
-| `fabric_clk` setup / hold | positive | +4.575 / +0.095 ns |
-| `test_clk` setup / hold | positive | +17.941 / +0.099 ns |
+| Cells added | at most 2,096 (twice the 1,048 cone cells) | 1,685; 80 swept, 0 moved, 0 resized |
+| Nets rerouted | -- | 3,072 |
+| `core_clk` setup / hold | positive in every mode and corner | +0.184 / +0.052 ns (release 1.1: +0.702 / +0.055) |
+| `fabric_clk` setup / hold | positive | +2.912 / +0.095 ns |
+| `test_clk` setup / hold | positive | +6.395 / +0.099 ns |
 | Static IR drop | 1.1% | 0.906% |
-| Current density at 1.25 times peak | under 70% | 49.9% |
+| Current density at 1.25 times peak | under 70% | 50.5% |
 | DRC, LVS, antennas | none | 0 markers (main decks), clean, 0 |
 
-The project's checks pass on the ECO's database too: scan shift through
-all 20 chains, with the 8 new flops in chains 16 and 17, BIST on the final netlist, the reset
-simulation of the patched RTL, flat timing (+0.238 ns setup, +0.051 ns
-hold) and the lane edges (within 4.1 ps). Its hand-off views are built by
-`make eco1-handoff` in `build/handoff_eco1`.
+Slack per clock is the worst over the register endpoints of that clock in
+the modes `func` and `mbist`. The worst setup path is beam 2's new clamp
+flag. The project's checks pass on the ECO's database too: scan shift
+through all 20 chains, with the 8 new flops in chains 16 and 17, BIST on
+the final netlist, the reset simulation of the patched RTL, flat timing
+(+0.184 ns setup, +0.051 ns hold) and the lane edges (within 3.7 ps). Its
+hand-off views are built by `make eco1-handoff` in `build/handoff_eco1`.
+The stage does not repeat to the digit from one checkout to another (a
+development build gave +0.238 ns and 1,684 cells); the cause is not found.
 
 ## Build and test
 
@@ -98,10 +106,14 @@ make handoff    # hand-off views of both levels in build/handoff
 builds both levels to GDS and the hand-off views, runs `signoff` on each
 level plainly and with `--release`, and then the project's own checks:
 `make model-test reset-sim macro-reset scan-sim bist-sim flat-timing
-edge-views current-density power-report`. The power tables go to
+edge-views current-density power-report`. It then builds ECO 1 on the top
+(`make eco1-final`), judges it with its own configuration, builds its
+hand-off views (`make eco1-handoff`) and runs its checks (`make
+eco1-checks`). The power tables go to
 `build/power_report/tables`, and `make power-publish POWER_RUN='run S,
-commit 238b59c'` renews `doc/power` from them. It took 1 h 35 min on 15
-cores in run S. `make top-extra-decks` runs the kit's extra rule decks on
+commit 238b59c'` renews `doc/power` from them. Release 1.1's part took
+1 h 35 min on 15 cores in run S; the whole target took 2 h 40 min on 12
+cores in run T. `make top-extra-decks` runs the kit's extra rule decks on
 the top's GDS, which the top's sign-off leaves out as a release run of
 over 10,000 cells does.
 
@@ -113,7 +125,7 @@ The releases are listed in the following table (`runs/release.rst`).
 |---|---|---|---|
 | 1.0 | 823f7d2 | release run | not signed off: lane PASS; top FAIL on clock slew (a stale pending row), electrical (two SRAM input slews, one fanout), sdc and mutants (25 of 30) |
 | 1.1 | 238b59c | run S | signed off: both levels SIGNOFF PASS, plain and `--release` |
-| 1.2 | -- | -- | in preparation: release 1.1 with ECO 1, whose own sign-off passes on a development build |
+| 1.2 | e8e02f9 | run T | signed off: release 1.1 rebuilt unchanged, and ECO 1 (SATSTAT) on the top, SIGNOFF PASS in its own configuration |
 
 The run-by-run record of the top's closure, runs P to S included, is in
 `runs/rbs_top_closure.rst`, and the table of every run in `runs/runs.rst`.
