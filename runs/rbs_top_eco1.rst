@@ -201,9 +201,11 @@ clamp flag, hold +0.051565 ns (+0.052). The start database and the lane's
 views were equal to the third build's; the synthesized netlists differ only
 in their source-path attributes, which name the checkout's folder, and the
 stage's list of new cells differs first in one relay buffer's counter (490
-in run T, 6 in the third build). The cause of the divergence was not found,
-so the stage is repeatable within one checkout's path at best; it is
-listed as a weakness.
+in run T, 6 in the third build). The cause is in the step that gives each
+start net with new loads a buffer of its own: it took the nets sorted as
+Tcl handles, whose text holds each object's address, so their order, and
+with it the buffers' names, their creation order and all that follows,
+changed from one session to another (section 8).
 
 The slack table of section 4 came from a query whose grouping of paths
 into clocks was not recorded, and it cannot be repeated. Read from the
@@ -221,3 +223,43 @@ Clock          Third build         Run T
 ``fabric_clk`` +2.939 / +0.095     +2.912 / +0.095
 ``test_clk``   +6.492 / +0.099     +6.395 / +0.099
 ============== =================== ===================
+
+8 Repeatable stage (run U)
+==========================
+
+After release 1.2, the stage takes those start nets in the order of their
+names (``flow/rbs_top_eco1/insert.tcl``). Two clones of that commit at
+folders of different name lengths each ran ``make eco1-final`` from run T's
+release top (``ECO1_START_BUILD``), side by side, 4 threads each: both
+named the relay buffer ``eco1_relay_548``, and their final databases are
+equal byte for byte (SHA-256 a0dfcaa9...363b), as are their GDS files but
+for the date fields. This build, run U, is a development build; release
+1.2 stays run T's database.
+
+Run U was judged by ``signoff run signoff/rbs_top_eco1.toml`` with
+``start_build``, ``lane_views`` and ``lane_report`` set to run T's release
+build: ``SIGNOFF PASS rbs_top-eco1: 31 passed; not applicable: lock,
+rebuilt, faults``. The project checks on it pass: scan shift (20 chains up
+to 689 flops), BIST, the reset simulation of the patched RTL, flat timing
+(setup +0.180 ns, hold +0.055 ns), the lane edges (within 3.7 ps) and
+current density (worst 50.0%). Its figures are given in the following
+table beside run T's.
+
+============================ =============== ===============
+Figure                       Run T           Run U
+============================ =============== ===============
+Cells added, removed         1,685, 80       1,682, 80
+Cells moved, resized         0, 0            0, 0
+Nets rerouted                3,072           3,049
+Setup, worst (slow)          +0.18363 ns     +0.180103 ns
+Hold, worst (fast)           +0.051565 ns    +0.059904 ns
+``core_clk`` setup / hold    +0.184 / +0.052 +0.180 / +0.060
+``fabric_clk`` setup / hold  +2.912 / +0.095 +2.866 / +0.095
+``test_clk`` setup / hold    +6.395 / +0.099 +6.469 / +0.096
+Static IR drop               0.906%          0.906%
+DRC markers                  0               0
+============================ =============== ===============
+
+Run U's worst setup path is no longer beam 2's flag but the fabric read
+of a core register (``u_config.address[11]`` to
+``u_crossing.response_read_data[1]``), at +0.180 ns.

@@ -340,8 +340,11 @@ from the same start database and the same patched sources, the cell list
 that the stage inserts differs in one relay buffer's name (its counter
 reached 490 in run T and 6 in the third build), and routing diverges from
 there. The synthesized netlists differ only in their source-path
-attributes, which name the checkout's folder. The cause was not found; both
-builds sign off, and run T is the release's.
+attributes, which name the checkout's folder. Both builds sign off, and run
+T is the release's. The cause, found after this run, is that the stage took
+the start nets that get a buffer of their own in the order of their Tcl
+handles, which hold memory addresses; the stage now takes them by name, and
+two clones then gave equal databases (ECO run record, section 8, run U).
 
 The slack of each clock, worst over the modes ``func`` and ``mbist``, is
 given in the following table in ns. Each endpoint counts under the clock

@@ -375,8 +375,16 @@ write_db $::env(RESULTS_DIR)/eco1_1a_placed.odb
 # buffer of their own beside its driver, and the net behind the buffer is
 # new. The buffer hangs on the nearest net of the source's buffer tree with
 # room under the fanout limit.
+# The nets are taken in the order of their names. Sorted as objects, they
+# came in the order of their handles' addresses, which change from one
+# session to another, and so did the names and the order of the buffers.
 set isolated 0
-foreach net [lsort -unique [dict values $source_net]] {
+set source_by_name [dict create]
+foreach net [dict values $source_net] {
+  dict set source_by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $source_by_name]] {
+  set net [dict get $source_by_name $name]
   set new_loads {}
   set start_loads 0
   foreach iterm [$net getITerms] {

@@ -85,8 +85,12 @@ through all 20 chains, with the 8 new flops in chains 16 and 17, BIST on
 the final netlist, the reset simulation of the patched RTL, flat timing
 (+0.184 ns setup, +0.051 ns hold) and the lane edges (within 3.7 ps). Its
 hand-off views are built by `make eco1-handoff` in `build/handoff_eco1`.
-The stage does not repeat to the digit from one checkout to another (a
-development build gave +0.238 ns and 1,684 cells); the cause is not found.
+Release 1.2's stage did not repeat to the digit from one checkout to
+another (a development build gave +0.238 ns and 1,684 cells), because it
+took some start nets in the order of their memory handles. The stage now
+takes them by name, and two clones gave equal databases that sign off at
++0.180 ns setup with 1,682 cells added (run U, `runs/rbs_top_eco1.rst`,
+section 8); release 1.2 stays run T's build.
 
 ## Build and test
 
