@@ -227,8 +227,8 @@ Clock          Third build         Run T
 8 Repeatable stage (run U)
 ==========================
 
-After release 1.2, the stage takes those start nets in the order of their
-names (``flow/rbs_top_eco1/insert.tcl``). Two clones of that commit at
+After release 1.2, from 1b79a7b on, the stage takes those start nets in the
+order of their names (``flow/rbs_top_eco1/insert.tcl``). Two clones of that commit at
 folders of different name lengths each ran ``make eco1-final`` from run T's
 release top (``ECO1_START_BUILD``), side by side, 4 threads each: both
 named the relay buffer ``eco1_relay_548``, and their final databases are

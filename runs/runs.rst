@@ -85,7 +85,7 @@ eco1_route_3    ad548ce rbs_top   sign-off     +0.238   0.000   +0.052   2     0
 lane_signoff_T  e8e02f9 rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
 top_route_T     e8e02f9 rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
 eco1_route_T    e8e02f9 rbs_top   sign-off     +0.184   0.000   +0.052   2     0            440,270
-eco1_route_U    fix     rbs_top   sign-off     +0.180   0.000   +0.060   2     0            440,221
+eco1_route_U    1b79a7b rbs_top   sign-off     +0.180   0.000   +0.060   2     0            440,221
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -132,8 +132,7 @@ databases equal to run S's byte for byte, and then ECO 1 on the rebuilt
 top (release record, section 2). Its ECO overflow, too, is that of the new
 and changed nets' global routes. Run U is the ECO stage alone, rebuilt on
 run T's release top after the stage was made to take its start nets by
-name; its commit is the one that makes that change (ECO run record,
-section 8).
+name, at 1b79a7b (ECO run record, section 8).
 
 Run N's rows come from one build in which every stage of both levels was
 made at commit 62a3a96 (closure record, sections 17 to 20).
