@@ -174,8 +174,10 @@ Mutants caught, all and control 30 of 30, 16 of 20    27 of 30, 18 of 20
 
 The top's DRC runs the kit's main rule decks only, as for any design of
 over 10,000 cells, and the lane's DRC runs the extra decks as well. The
-extra decks on the top are not part of ``make signoff``, and no result of
-them on run S's GDS is given here.
+extra decks on the top are not part of ``make signoff``; in a run of their
+own on run S's GDS (``make top-extra-decks``, second attempt) every part
+ended with 0 markers, the latch-up part after 5 h 23 min (release record,
+section 1.5).
 
 Release 1.0 (commit 823f7d2) was not signed off at the top. The runs that
 closed it are kept in the top closure record. Run S gives every sign-off

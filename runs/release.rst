@@ -177,13 +177,62 @@ number of rows times the square of their length. Filler cells add rows of
 tie strip but no new kind of shape, and the grid vias play no part in
 these two rules.
 
-A second attempt at part 4 needs a different set-up with a reason: the
-measured cause points to a layout whose tie strips are cut into shorter
-pieces, or to a tiled run of the latch-up rules, which the sign-off
-command's set-up does not offer. Neither was tried. So every deck of the
-top but part 4 of the extra rules ends with 0 markers on the release GDS,
-and part 4 (LU.c, LU.c1) has no verdict. The top's sign-off keeps the decks
-as a release of over 10,000 cells runs them.
+That was the first attempt at part 4, with the tool's own set-up, in a
+session shared with the release build and the ECO's builds.
+
+Second attempt. The measured cause lies in how the kit's deck works flat on
+rows this long, not in a fault of the layout, and the sign-off command
+offers no tiled or multi-threaded run of the extra parts: its ``[decks]``
+table has only ``density``, ``extra_rules``, ``magic``, ``own``,
+``replaced`` and ``ends_at_def``. A layout whose tie strips are cut into
+shorter pieces would change release 1.1's GDS, which is what needs the
+verdict, and a latch-up deck of the project's own in tiles would stand in
+for a check that the tool makes. So the second attempt kept the tool's deck
+and the release GDS, and changed what had limited the first: the time
+available and the share of the machine. It ran in run S's clone with the
+same configuration, ``--only drc -j 6`` and its own ``--out``
+(``build/signoff/rbs_top_extra2``), from 03:42, the beginning of a session,
+and part 4's KLayout process had core 14 to itself (``taskset``), while the
+other decks of the run shared cores 12 and 13 (from 05:05, cores 0 to 13)
+and the release 1.2 build ran on cores 0 to 11 (section 2). Run T's GDS
+equals run S's but for date fields, so the verdict holds for both.
+
+The clip timings give an estimate for part 4 on one core. The die is
+4,480 x 1,805 um, eight clip widths and four clip heights; with the time
+linear in height and growing with width to the power 1.7 (from the 1,120 um
+clip) to 2 (the square of the row length), 77 s on the 560 x 450 um clip
+becomes 2.8 to 5.5 h. A clip of the full width and 450 um height, run to
+narrow this, was stopped after 83 minutes at about half a core, still in
+LU.c's ``interacting`` step, so one such strip takes more than about 40
+core-minutes. The outcome of each deck in the second attempt is given in
+the following table.
+
+=============== ========================================= ======== ========== =======
+Deck            Rules                                     Started  Ended      Markers
+=============== ========================================= ======== ========== =======
+extra, part 0   front end, fill and the rest (194 rules)  03:46    07:51      0
+extra, part 1   LU.a                                      03:46    04:56      0
+extra, part 2   LU.d                                      03:46    04:14      0
+extra, part 3   LU.d1                                     05:03    05:14      0
+extra, part 4   LU.c and LU.c1                            03:46    09:09      0
+extra, part 5   metal and via rules (93 rules)            04:56    05:05      0
+wells           NW, NBL (main deck)                       04:14    04:39      0
+front           front end (main deck, tiled)              04:39    04:53      0
+back            back end (main deck, tiled)               04:53    05:03      0
+=============== ========================================= ======== ========== =======
+
+Part 0 took 4 h 4 min (14,666 s by the deck's own line) on its shared
+cores. Part 4 ended at 09:09 after 5 h 23 min (19,376 s by the deck's own
+line, on its own core), with ``Rule LU.c: 0 error(s)`` and ``Rule LU.c1:
+0 error(s)``, within the estimate's upper half and an hour past the point
+where the first attempt was stopped. The tool's run ended with ``PASS drc
+3 of 3 items passed, 19786 s`` and ``SIGNOFF PARTIAL rbs_top-extra (not
+signed off): 1 passed``, partial because ``--only drc`` leaves the other
+checks out. So every deck of the kit, main and extra, ends with 0 markers
+on the release GDS of the top. The top's sign-off keeps the decks as a
+release of over 10,000 cells runs them, and ``make top-extra-decks`` gives
+the extra parts their verdict in a run of its own, which takes over five
+hours for part 4 on this machine.
 
 1.6 Hand-off views
 ------------------
@@ -233,8 +282,9 @@ ECO 1, the per-beam saturation flag (Rebanding switch functional ECOs,
 section 1), brought into the released top by a scripted stage. ``make
 signoff`` ran in a fresh clone of that commit whose build folder began
 empty, from 03:41:03 to 06:21:14 (2 h 40 min, exit 0), on cores 0 to 11
-(``taskset``), with 8 threads a flow, while the top's extra rule decks ran
-on the other three cores (section 1.5). It rebuilt both levels of release
+(``taskset``), with 8 threads for each level's flow and 4 for the ECO
+stage, while the top's extra rule decks ran on the other three cores
+(section 1.5). It rebuilt both levels of release
 1.1, judged each level in a plain and in a ``--release`` run, ran the
 project checks, and then built the ECO stage on the rebuilt top, judged it
 with its own configuration, built its hand-off views and ran its project

@@ -22,9 +22,9 @@ same build, passed too); every project check passed on the released top
 and on the ECO top (`runs/release.rst`, section 2). Release 1.1 (commit 238b59c, run S) stays signed off as it was.
 The top's sign-off runs the kit's main rule decks only, as a release run of
 a design over 10,000 cells does. In a run of their own on the release GDS
-(`make top-extra-decks`), the kit's extra rules ended with 0 markers in
-every part but the latch-up rules LU.c and LU.c1, which had not ended in a
-first attempt of 4 h 24 min (`runs/release.rst`, section 1.5).
+(`make top-extra-decks`), every part of the kit's extra rules ended with 0
+markers too; the latch-up part (LU.c, LU.c1) took 5 h 23 min, in a second
+attempt on a core of its own (`runs/release.rst`, section 1.5).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ follow in the next section.
 | Channels between lanes | at most 30 um | 30 um |
 | Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.904% (VSS; VDD 0.798%); 1.26% summed at 1.25 times, against 2% |
 | Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 26.6%, top worst 50.2% |
-| DRC, LVS, antennas | none | lane 0 (main and extra decks), clean, 0; top 0 on the main decks, clean, 0; top extra decks 0 markers but LU.c and LU.c1, not run to a verdict |
+| DRC, LVS, antennas | none | lane 0 (main and extra decks), clean, 0; top 0 on the main decks, clean, 0; top extra decks 0 in a run of their own |
 | Clock-pin slew at typical | at most 150 ps | lane 50.3 ps, top 54.7 ps |
 | Global route overflow, top | 0 | 0 |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.4% / 95.8% |
