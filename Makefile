@@ -14,15 +14,12 @@ all: ci
 
 -include flow/rbs_lane.mk
 -include flow/rbs_top.mk
--include flow/rbs_top_eco1.mk
 -include flow/handoff.mk
 -include flow/extra_decks.mk
--include flow/eco1_handoff.mk
 -include tests/checks.mk
 -include tests/macro_reset.mk
 -include tests/signoff_checks.mk
 -include tests/power_report.mk
--include tests/eco1_checks.mk
 
 # ----------------------------------------------------------------------------
 # Models and benches
@@ -56,7 +53,7 @@ top-early-synth:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test reset-sim macro-reset function lane-ci top-early-synth stitch-test eco1-function
+ci: model-test reset-sim macro-reset function lane-ci top-early-synth stitch-test
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout
@@ -74,8 +71,6 @@ ci: model-test reset-sim macro-reset function lane-ci top-early-synth stitch-tes
 # The top's release run starts TOP_RELEASE_DELAY seconds after its plain
 # run and so ends after it: its record check reads runs/signoff.csv when it
 # ends, and the plain run renews that file at its own end.
-# ECO 1 then starts from the release's routed top and is judged by its own
-# configuration, and the project's checks run again on its database.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 TOP_RELEASE_DELAY ?= 600
@@ -97,12 +92,6 @@ signoff:
 	  $(MAKE) -k model-test reset-sim macro-reset; wait $$plain $$release; \
 	  cat $(SIGNOFF_LOGS)/rbs_top.log $(SIGNOFF_LOGS)/rbs_top_release.log
 	-$(MAKE) -k scan-sim bist-sim flat-timing edge-views current-density power-report
-	-$(MAKE) eco1-final
-	-$(SIGNOFF) run signoff/rbs_top_eco1.toml --out $(BUILD)/signoff/rbs_top_eco1 \
-	    > $(SIGNOFF_LOGS)/rbs_top_eco1.log 2>&1 & plain=$$!; \
-	  $(MAKE) eco1-handoff; wait $$plain; \
-	  cat $(SIGNOFF_LOGS)/rbs_top_eco1.log
-	-$(MAKE) -k eco1-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -256,8 +256,11 @@ The plan of ECO 1 (Rebanding switch functional ECOs, section 1) was
 reviewed twice before its patch was written, against the requirements, the
 plan, the interface specification and the released sources. Findings E1
 to E5 come from the first review and F1 to F7 from the second. Bench runs
-are the patched top bench's ``+test`` runs. Every run and assertion named
-below passed in the ECO's sign-off run on its third build (bench 17 of 17,
+are the top bench's ``+test`` runs, which stand in ``tb/rbs_top_tb.sv``
+since SATSTAT was folded into the sources for release 2.0, and the named
+assertions stand in ``rtl/top/rbs_config_master.sv`` and
+``rtl/top/rbs_beam_output.sv``. Every run and assertion named below passed
+in the ECO's sign-off run on its third build (bench 17 of 17,
 coverage and mutants passing), and the frozen, slack and diode figures
 come from that build (ECO run record). The stage gives each new gate that
 a lane output drives a diode (20 diodes), and its incremental routing
@@ -289,7 +292,7 @@ nets' global routes.
      - serious
      - The fabric-side decode takes word 8 as a core register, and the ECO
        brings both domains' cones into the layout.
-     - every patched run that reads SATSTAT; the ECO's sign-off on
+     - every top bench run that reads SATSTAT; the ECO's sign-off on
        ``fabric_clk``
    * - E3
      - The release benches and model tests use 0x0020 as the unmapped
@@ -345,7 +348,7 @@ nets' global routes.
      - moderate
      - SATSTAT in the model, the generator and the interface
        specification (section 3.6).
-     - model tests; every patched run
+     - model tests; every top bench run
    * - F5
      - A flag loaded without the BIST gate sets for samples in flight when
        BIST starts, although no valid sample leaves.

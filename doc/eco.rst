@@ -8,9 +8,16 @@ Rebanding switch functional ECOs
 
 A functional ECO changes the released top without a respin. The released
 RTL, bench and flow scripts stay as they are, so that make rebuilds the
-release database exactly. The change is a patch in ``eco/`` that make
-applies to a copy of the sources under ``build/``, and a scripted flow
-stage that brings the patched logic into the release's routed top.
+release database exactly. The change is a patch that make applies to a
+copy of the sources under ``build/``, and a scripted flow stage that brings
+the patched logic into the release's routed top.
+
+This is the record of ECO 1 as released in release 1.2 (commit e8e02f9,
+build run T). From release 2.0 on, its change is part of the RTL, the
+reference model, the top bench and the bench's cases, and the patch, the
+stage and its sign-off configuration are no longer in the sources. They
+stand, and build, at commit e8e02f9. The ordering fix of the stage, commit
+1b79a7b, was checked by run U on the ECO stage alone.
 
 1 ECO 1: output saturation flag
 ===============================
@@ -32,7 +39,7 @@ the interface specification, as for GAIN.
 1.2 RTL change
 --------------
 
-The patch touches four top modules.
+The patch touched four top modules.
 
 =================== ===========================================================
 Module              Change
@@ -51,8 +58,8 @@ rbs_top             Four flag wires from the beam outputs to the
 =================== ===========================================================
 
 The reference model and its vector generator take the same register, so
-that the top bench's cases carry the expected SATSTAT values. The release
-benches and model tests use 0x0020 as an unmapped address. The patch moves
+that the top bench's cases carry the expected SATSTAT values. Release 1.1's
+benches and model tests used 0x0020 as an unmapped address. The patch moved
 those probes to 0x0024, which stays unmapped.
 
 1.3 ECO stage

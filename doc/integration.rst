@@ -598,9 +598,10 @@ or MAPCOMMIT.
 
 Release 1.2 is release 1.1 with ECO 1 on the top: SATSTAT at 0x0020, one
 sticky saturation bit per output beam (interface specification, section
-3.6). The lane and its views are release 1.1's. ``make eco1-handoff``
-builds the ECO top's views, the same kinds as in section 1.2, into
-``build/handoff_eco1``. In run T (release record, section 2) they compare
+3.6). The lane and its views are release 1.1's. At commit e8e02f9,
+``make eco1-handoff`` builds the ECO top's views, the same kinds as in
+section 1.2, into ``build/handoff_eco1``. From release 2.0 on SATSTAT is
+part of the RTL and the ECO's targets are no longer in the sources. In run T (release record, section 2) they compare
 with release 1.1's top views as given in the following table.
 
 ============================== ============================================

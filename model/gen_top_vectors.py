@@ -20,8 +20,8 @@ sys.path.insert(0, HERE)
 
 from rbs_lane_model import FRAME_SAMPLES, SLOTS, TAPS, signed  # noqa: E402
 from rbs_top_model import (  # noqa: E402
-    ADDR_CORESTAT, ADDR_GAIN, ADDR_MAP, ADDR_MAPCOMMIT, ADDR_MAPSTAT, GROUP_WINDOW, LANES,
-    PAGES, Top, apply_gain, lane_address, map_entry,
+    ADDR_CORESTAT, ADDR_GAIN, ADDR_MAP, ADDR_MAPCOMMIT, ADDR_MAPSTAT, ADDR_SATSTAT, GROUP_WINDOW,
+    LANES, OUTPUT_DELAY, PAGES, Top, apply_gain, lane_address, map_entry,
 )
 
 OUTPUT = os.path.join(HERE, "..", "tests", "cases")
@@ -52,6 +52,45 @@ SEEDS = {
 
 # Lane registers
 CTRL, STATUS, COMMIT, CARCFG, CARFRQ, COEF, SINE = 0x000, 0x001, 0x002, 0x010, 0x011, 0x400, 0x600
+
+# Saturation runs: beam b reads lane b at every slot of the straight page
+STRAIGHT_PAGE = 11
+STRAIGHT      = [sum((0x80 | beam << 4 | slot) << (8 * beam) for beam in range(LANES))
+                 for slot in range(SLOTS)]
+
+
+# Single samples on the clamp rails, one a frame at PROBE_POSITION: lane,
+# I, Q and the SATSTAT that follows. One-tap lanes of 131 and 129 give
+# 1023, -1025 and 1024, -1026 (rail and one beyond at gain 4095), and lanes
+# of -2046 and 2047 give 16336, 16368 and -16376 (511, 512 and -512 at gain
+# 256). Beam 3 is raised to gain 4095 after probe RAISE_AFTER.
+PROBE_COEFFICIENTS = [131, 129, -2046, 2047]
+PROBE_GAINS        = [4095, 4095, 256, 256]
+PROBES = [
+    (0, 500, 0, 0x0), (0, 0, 500, 0x0), (0, -501, 0, 0x0), (0, 0, -501, 0x0),
+    (1, 508, 0, 0x2), (1, 0, 508, 0x2), (1, -509, 0, 0x2), (1, 0, -509, 0x2),
+    (2, -511, -511, 0x0), (2, -512, 0, 0x4), (2, 0, -512, 0x4),
+    (3, -512, 511, 0x0), (3, 32, 0, 0x8), (0, 511, 0, 0x1),
+]
+RAISE_AFTER      = 11
+QUIET_FRAME      = 5
+PROBE_FRAME      = 6
+PROBE_POSITION   = 256
+PAIR             = [(0, 511, 0), (2, -512, 0)]
+PAIR_FRAME       = PROBE_FRAME + len(PROBES)
+LOUD_FRAME       = PAIR_FRAME + 1
+LOUD_FRAMES      = 3
+LOUD_CLEARS      = 16
+PROBE_RUN_FRAMES = LOUD_FRAME + LOUD_FRAMES + 1
+
+# Memory BIST starts while lane L's first clamped sample, at position
+# FLIGHT_POSITION + 2 L, is in the beam pipeline
+FLIGHT_GAINS    = [4095, 4093, 1000, 4095]
+FLIGHT_POSITION = 256
+
+
+def sample_word(sample_i, sample_q):
+    return (sample_q & 0x3FF) << 10 | (sample_i & 0x3FF)
 
 
 def mix32(value):
@@ -116,9 +155,14 @@ MAP_PAGES = make_pages()
 class Run:
     """Drives the model as the testbench drives the design."""
 
-    def __init__(self, name, frames, offsets=(0, 0, 0, 0), bubbles=False):
+    def __init__(self, name, frames, offsets=(0, 0, 0, 0), bubbles=False, coefficients=IMPULSE,
+                 gains=GAINS):
         self.name = name
         self.seed = SEEDS[name]
+        self.coefficients = list(coefficients)
+        self.gains = list(gains)
+        self.held = []
+        self.gain_log = [(0, list(self.gains))]
         self.top = Top()
         self.bases = [LEAD + offset for offset in offsets]
         self.limit = [base + frames * FRAME_SAMPLES for base in self.bases]
@@ -132,10 +176,21 @@ class Run:
         self.ready_drops = [0] * LANES
         self.commits_in_window = []
         self.output_sofs = []
-        self.impulse = list(IMPULSE)
+        self.impulse = list(coefficients)
         self.frame_coefficient = {}
 
     # Stimulus
+    def hold(self, beam, frame, first, last, sample_i, sample_q):
+        """Input positions first to last of a frame held at one sample; later holds win."""
+        base = self.bases[beam] + frame * FRAME_SAMPLES
+        self.held.append((beam, base + first, base + last, sample_word(sample_i, sample_q)))
+
+    def word(self, beam, index):
+        for held_beam, first, last, value in reversed(self.held):
+            if held_beam == beam and first <= index <= last:
+                return value
+        return input_word(self.seed, beam, index)
+
     def sof(self, beam, index):
         base = self.bases[beam]
         regular = index >= base and (index - base) % FRAME_SAMPLES == 0
@@ -154,7 +209,7 @@ class Run:
     def step(self):
         beams = []
         for beam in range(LANES):
-            word = input_word(self.seed, beam, self.stream[beam])
+            word = self.word(beam, self.stream[beam])
             valid = (self.traffic and self.stream[beam] < self.limit[beam]
                      and not self.gap[beam])
             beams.append((valid, word & 0x3FF, (word >> 10) & 0x3FF,
@@ -208,6 +263,15 @@ class Run:
         self.wait(self._cost(address))
         refused, _ = self.top.access(True, address, data)
         assert refused == error, "%s: write %04x = %08x refused %s" % (self.name, address, data, refused)
+        if ADDR_GAIN <= address < ADDR_GAIN + 4 * LANES:
+            self.gain_log.append((self.top.cycle, list(self.top.gains)))
+
+    def gains_at(self, cycle):
+        gains = self.gain_log[0][1]
+        for changed, values in self.gain_log:
+            if changed <= cycle:
+                gains = values
+        return gains
 
     def read(self, address):
         self.wait(self._cost(address))
@@ -220,8 +284,15 @@ class Run:
             pass
 
     def write_page(self, page):
-        for word, data in enumerate(MAP_PAGES[page]):
+        for word, data in enumerate(self.page_words(page)):
             self.write(ADDR_MAP + 4 * (16 * page + word), data)
+
+    def page_words(self, page):
+        return STRAIGHT if page == STRAIGHT_PAGE else MAP_PAGES[page]
+
+    def satstat(self, expected):
+        value = self.read(ADDR_SATSTAT)
+        assert value == expected, "%s: SATSTAT %x, expected %x" % (self.name, value, expected)
 
     def impulse_lane(self, lane, coefficient):
         self.write(lane_address(lane, COEF), coefficient & 0xFFF)
@@ -236,11 +307,11 @@ class Run:
     def impulse_setup(self, page):
         self.wait_page_known()
         for lane in range(LANES):
-            self.impulse_lane(lane, IMPULSE[lane])
+            self.impulse_lane(lane, self.coefficients[lane])
             self.lane_table(lane)
             self.write(lane_address(lane, CTRL), 1)
         for beam in range(LANES):
-            self.write(ADDR_GAIN + 4 * beam, GAINS[beam])
+            self.write(ADDR_GAIN + 4 * beam, self.gains[beam])
         self.write_page(page)
         self.write(ADDR_MAPCOMMIT, page)
         self.traffic = True
@@ -276,6 +347,7 @@ class Run:
                     entries.append({"zero": True})
                 continue
             entry = {"page": output.page, "alt": None, "cut": output.emitted < FRAME_SAMPLES,
+                     "clamps": output.clamps,
                      "frames": {lane: self.frame_number(frame) for lane, frame in output.frames.items()},
                      "output": output}
             for cycle, old, new in self.commits_in_window:
@@ -303,15 +375,15 @@ class Run:
                     if sample is None:
                         continue
                     expected = (0, 0)
-                    word = MAP_PAGES[output.page][position % SLOTS] if output.page is not None else 0
+                    word = self.page_words(output.page)[position % SLOTS] if output.page is not None else 0
                     enable, lane, slot = map_entry(word, beam)
                     frame = output.frames.get(lane)
                     if enable and frame is not None:
                         number = self.frame_number(frame)
                         index = self.bases[lane] + FRAME_SAMPLES * number + SLOTS * (position // SLOTS) + slot
-                        value = input_word(self.seed, lane, index)
+                        value = self.word(lane, index)
                         coefficient = self.frame_coefficient[(lane, number)]
-                        gain = self.top.gains[beam]
+                        gain = self.gains_at(output.start + OUTPUT_DELAY + position)[beam]
                         expected = (apply_gain(impulse_output(coefficient, value & 0x3FF), gain),
                                     apply_gain(impulse_output(coefficient, value >> 10 & 0x3FF), gain))
                     assert sample == expected, "%s: rule differs at beam %d position %d" % (
@@ -327,7 +399,7 @@ def restart_software(run, page):
     for lane in range(LANES):
         run.lane_table(lane)
     for beam in range(LANES):
-        run.write(ADDR_GAIN + 4 * beam, GAINS[beam])
+        run.write(ADDR_GAIN + 4 * beam, run.gains[beam])
     run.wait_page_known()
     run.write(ADDR_MAPCOMMIT, page)
 
@@ -351,7 +423,7 @@ def run_resets():
     run.wait(8)
     run.write(ADDR_GAIN + 12, 0x456)
     run.wait(4 * CORE_CYCLES)
-    for _ in range(2):
+    for _ in range(3):
         run.top.fabric_reset()
         run.wait(8)
     run.wait_point(2, 100)
@@ -359,12 +431,14 @@ def run_resets():
     run.wait(8)
     run.write(ADDR_GAIN + 12, 0x654)
 
-    # Core reset alone
+    # Core resets alone, the second with the beams at zero
     run.wait_point(4, 200)
-    run.top.core_reset(True)
-    run.wait(20)
-    run.top.core_reset(False)
-    run.wait(4 * CORE_CYCLES)
+    for _ in range(2):
+        run.top.core_reset(True)
+        run.wait(20)
+        run.top.core_reset(False)
+        run.wait(4 * CORE_CYCLES)
+    run.satstat(0)
     restart_software(run, 3)
     run.wait_point(6, 100)
     for lane in range(LANES):
@@ -372,7 +446,7 @@ def run_resets():
 
     # Joint resets
     run.wait_point(8, 100)
-    for _ in range(10):
+    for _ in range(13):
         joint_reset(run)
     run.wait(4 * CORE_CYCLES)
     restart_software(run, 3)
@@ -443,9 +517,15 @@ def run_skew(skew):
 
 
 def run_bist():
-    run = Run("bist", 9)
-    run.impulse_setup(2)
-    run.wait_point(1, 100)
+    run = Run("bist", 9, gains=FLIGHT_GAINS)
+    for lane in range(LANES):
+        run.hold(lane, 0, 32, FLIGHT_POSITION + 2 * lane - 1, 0, 0)
+        run.hold(lane, 0, FLIGHT_POSITION + 2 * lane, FRAME_SAMPLES - 1, -512, -512)
+    run.impulse_setup(STRAIGHT_PAGE)
+    run.wait_after_output(0, 48)
+    run.write(ADDR_SATSTAT, 0xF)
+    run.satstat(0)
+    run.wait_after_output(0, FLIGHT_POSITION)
     run.top.bist_start()
     run.wait(1500)
     run.top.bist_stop()
@@ -459,7 +539,7 @@ def run_bist():
     run.top.bist_stop()
     run.wait_page_known()
     for lane in range(LANES):
-        run.impulse_lane(lane, IMPULSE[lane])
+        run.impulse_lane(lane, run.coefficients[lane])
     run.write_page(7)
     run.write(ADDR_MAPCOMMIT, 7)
     run.wait_point(5, 300)
@@ -490,10 +570,10 @@ def run_bist_reset():
     run.top.bist_stop()
     run.wait_page_known()
     for lane in range(LANES):
-        run.impulse_lane(lane, IMPULSE[lane])
+        run.impulse_lane(lane, run.coefficients[lane])
         run.lane_table(lane)
     for beam in range(LANES):
-        run.write(ADDR_GAIN + 4 * beam, GAINS[beam])
+        run.write(ADDR_GAIN + 4 * beam, run.gains[beam])
     run.write_page(7)
     run.write(ADDR_MAPCOMMIT, 7)
     run.wait_point(4, 300)
@@ -504,7 +584,16 @@ def run_bist_reset():
 
 
 def run_refused():
-    run = Run("refused", 6)
+    run = Run("refused", PROBE_RUN_FRAMES, coefficients=PROBE_COEFFICIENTS)
+    for lane in range(LANES):
+        run.hold(lane, QUIET_FRAME, 0, (PROBE_RUN_FRAMES - QUIET_FRAME) * FRAME_SAMPLES - 1, 0, 0)
+    for index, (lane, sample_i, sample_q, _) in enumerate(PROBES):
+        run.hold(lane, PROBE_FRAME + index, PROBE_POSITION, PROBE_POSITION, sample_i, sample_q)
+    for lane, sample_i, sample_q in PAIR:
+        run.hold(lane, PAIR_FRAME, PROBE_POSITION, PROBE_POSITION, sample_i, sample_q)
+    run.hold(0, LOUD_FRAME, 0, LOUD_FRAMES * FRAME_SAMPLES - 1, 511, 511)
+    run.wait_page_known()
+    run.write_page(STRAIGHT_PAGE)
     run.impulse_setup(2)
     run.wait_point(2, 100)
     run.write(lane_address(1, COMMIT), 1)
@@ -516,6 +605,35 @@ def run_refused():
     run.write(lane_address(1, COMMIT), 1, error=True)
     run.write(lane_address(1, CARCFG), CARRIER_ALL)
     run.write(lane_address(1, COMMIT), 1)
+
+    # Single samples on and beyond the rails, then beams 0 and 2 together
+    run.wait_point(4, 100)
+    run.write(ADDR_MAPCOMMIT, STRAIGHT_PAGE)
+    run.wait_after_output(QUIET_FRAME, 16)
+    for beam in range(LANES):
+        run.write(ADDR_GAIN + 4 * beam, PROBE_GAINS[beam])
+    run.write(ADDR_SATSTAT, 0xF)
+    run.satstat(0)
+    for index, (_, _, _, expected) in enumerate(PROBES):
+        run.wait_after_output(PROBE_FRAME + index, PROBE_POSITION + 24)
+        run.satstat(expected)
+        run.write(ADDR_SATSTAT, 0xF)
+        if index == RAISE_AFTER:
+            run.write(ADDR_GAIN + 12, 4095)
+    run.wait_after_output(PAIR_FRAME, PROBE_POSITION + 24)
+    run.satstat(0x5)
+    for data, expected in ((0x1, 0x4), (0x0, 0x4), (0xFFFFFFF0, 0x4), (0x4, 0x0)):
+        run.write(ADDR_SATSTAT, data)
+        run.satstat(expected)
+
+    # Clears while beam 0 clamps on every sample
+    run.wait_after_output(LOUD_FRAME, 32)
+    for _ in range(LOUD_CLEARS):
+        run.write(ADDR_SATSTAT, 0x1)
+        run.satstat(0x1)
+    run.wait_after_output(LOUD_FRAME + LOUD_FRAMES, 32)
+    run.write(ADDR_SATSTAT, 0xF)
+    run.satstat(0)
     run.drain()
     return run
 
@@ -544,6 +662,7 @@ OP_WRITE   = 0x0
 OP_READ    = 0x1
 OP_TRAFFIC = 0x2
 OP_WAIT    = 0x3
+OP_PAUSE   = 0x4
 OP_END     = 0xF
 
 
@@ -584,6 +703,10 @@ class Script:
             self.run.step()
         self._add(OP_WAIT, beam, index)
 
+    def pause(self):
+        """The testbench plays the lines after this once its traffic has drained."""
+        self._add(OP_PAUSE, 0, 0)
+
     def end(self):
         frames = [output for output in self.run.top.outputs if output.emitted]
         self._add(OP_END, 0, len(frames))
@@ -599,13 +722,18 @@ def output_lines(run):
             for beam in range(LANES):
                 sample_i, sample_q = output.samples[beam][position]
                 word |= ((sample_i & 0x3FF) << 10 | (sample_q & 0x3FF)) << (20 * beam)
-            lines.append("%020x" % word)
+                word |= int(output.clamped[beam][position]) << (80 + beam)
+            lines.append("%021x" % word)
     return lines
 
 
 # ----------------------------------------------------------------------------
 # Workload
 # ----------------------------------------------------------------------------
+
+# Beam 1 stays below gain 128, so that it never clamps
+WORKLOAD_GAINS = [256, 127, 1024, 4095]
+
 
 def workload_setup():
     """Register writes for the peak workload, in order."""
@@ -636,7 +764,7 @@ def workload_setup():
             writes.append((lane_address(lane, CARFRQ + 2 * carrier), rng.getrandbits(24)))
         writes.append((lane_address(lane, COMMIT), 1))
         writes.append((lane_address(lane, CTRL), 1))
-    for beam, gain in enumerate((256, 300, 1024, 4095)):
+    for beam, gain in enumerate(WORKLOAD_GAINS):
         writes.append((ADDR_GAIN + 4 * beam, gain))
     for word, data in enumerate(MAP_PAGES[1]):
         writes.append((ADDR_MAP + 4 * (16 + word), data))
@@ -651,11 +779,20 @@ def run_workload():
     writes = workload_setup()
     for address, data in writes:
         script.write(address, data)
+    script.pause()
     run.wait(20)
     run.traffic = True
     run.drain()
     assert not any(run.ready_drops), "workload: in_ready dropped"
+    saturation_tail(script)
     return run, script.end()
+
+
+def saturation_tail(script):
+    """SATSTAT after the traffic, cleared and read again."""
+    script.read(ADDR_SATSTAT)
+    script.write(ADDR_SATSTAT, 0xF)
+    script.read(ADDR_SATSTAT)
 
 
 # ----------------------------------------------------------------------------
@@ -765,7 +902,9 @@ def run_carriers():
     script.wait(1, run.bases[1] + late + 3 * FRAME_SAMPLES + 60)
     for lane in range(LANES):
         script.write(lane_address(lane, COMMIT), 1)
+    script.pause()
     run.drain()
+    saturation_tail(script)
     lines = script.end()
     assert not any(run.ready_drops), "carriers: in_ready dropped"
     check_carriers(run, tables)
@@ -807,7 +946,8 @@ def write_file(name, lines):
 
 def descriptor_word(entry):
     """Page [4:0], other allowed page [12:8], cut [13], any number of zero
-    frames [14], end [15], input frame of lane L [16+8L+7:16+8L] (255 none)."""
+    frames [14], end [15], input frame of lane L [16+8L+7:16+8L] (255 none),
+    beams with a clamped sample [51:48]."""
     if entry.get("zero"):
         return 1 << 14 | 0xFFFFFFFF << 16
     value = 0
@@ -818,6 +958,7 @@ def descriptor_word(entry):
     value |= int(entry["cut"]) << 13
     for lane in range(LANES):
         value |= entry["frames"].get(lane, 0xFF) << (16 + 8 * lane)
+    value |= entry["clamps"] << 48
     return value
 
 

@@ -19,8 +19,8 @@ from rbs_lane_model import FRAME_SAMPLES, LATENCY, SLOTS, TAPS, Lane  # noqa: E4
 __all__ = [
     "LANES", "PAGES", "GROUP_WINDOW", "START_READS", "GAIN_RESET", "ID_VALUE",
     "ADDR_ID", "ADDR_MAPSTAT", "ADDR_MAPCOMMIT", "ADDR_CORESTAT", "ADDR_GAIN",
-    "ADDR_MAP", "ADDR_LANE", "LANE_STRIDE",
-    "sat10", "apply_gain", "map_entry", "map_word_conflict", "lane_address",
+    "ADDR_SATSTAT", "ADDR_MAP", "ADDR_LANE", "LANE_STRIDE",
+    "sat10", "apply_gain", "gain_clamps", "map_entry", "map_word_conflict", "lane_address",
     "Top", "OutputFrame", "Frame",
 ]
 
@@ -51,6 +51,7 @@ ADDR_MAPSTAT   = 0x0004
 ADDR_MAPCOMMIT = 0x0008
 ADDR_CORESTAT  = 0x000C
 ADDR_GAIN      = 0x0010
+ADDR_SATSTAT   = 0x0020
 ADDR_MAP       = 0x1000
 ADDR_LANE      = 0x8000
 LANE_STRIDE    = 0x2000
@@ -67,6 +68,12 @@ def sat10(value):
 
 def apply_gain(sample, gain):
     return sat10((sample * gain + (1 << 12)) >> 13)
+
+
+def gain_clamps(sample, gain):
+    """True when the rounded value lies outside -512 to 511."""
+    rounded = (sample * gain + (1 << 12)) >> 13
+    return rounded != sat10(rounded)
 
 
 def map_entry(word, beam):
@@ -128,6 +135,8 @@ class OutputFrame:
         self.page = page
         self.frames = frames
         self.samples = [[None] * FRAME_SAMPLES for _ in range(LANES)]
+        self.clamped = [[False] * FRAME_SAMPLES for _ in range(LANES)]
+        self.clamps = 0
         self.emitted = 0
         self.cut = False
 
@@ -166,6 +175,8 @@ class Top:
         for lane in self.lanes:
             lane.reset()
         self.gains = [GAIN_RESET] * LANES
+        self.satstat = 0
+        self.satstat_clear = 0
         self.banks = [[Bank(), Bank()] for _ in range(LANES)]
         self.next_bank = [0] * LANES
         self.fresh = [True] * LANES
@@ -266,7 +277,7 @@ class Top:
             return (True, 0) if write else (False, self.mapstat)
         if ADDR_MAP <= address < ADDR_MAP + 4 * PAGES * PAGE_WORDS:
             return self._map_access(write, (address - ADDR_MAP) >> 2, data)
-        core = (address in (ADDR_MAPCOMMIT, ADDR_CORESTAT)
+        core = (address in (ADDR_MAPCOMMIT, ADDR_CORESTAT, ADDR_SATSTAT)
                 or ADDR_GAIN <= address < ADDR_GAIN + 4 * LANES
                 or address >= ADDR_LANE)
         if not core:
@@ -281,6 +292,11 @@ class Top:
             return False, 0
         if address == ADDR_CORESTAT:
             return (True, 0) if write else (False, self.corestat)
+        if address == ADDR_SATSTAT:
+            if write:
+                self.satstat_clear |= data & 0xF
+                return False, 0
+            return False, self.satstat & ~self.satstat_clear
         if address < ADDR_LANE:
             beam = (address - ADDR_GAIN) >> 2
             if write:
@@ -411,30 +427,40 @@ class Top:
                     bank.reader = None
 
     def output_sample(self, output, beam, position):
-        """(i, q) that one beam carries at one position of an output frame."""
+        """(i, q, clamped) that one beam carries at one position of an output frame."""
         if output.page is None:
-            return 0, 0
+            return 0, 0, False
         word = self.slot_map[output.page * PAGE_WORDS + position % SLOTS]
         enable, lane, slot = map_entry(word or 0, beam)
         frame = output.frames.get(lane)
         if not enable or frame is None:
-            return 0, 0
+            return 0, 0, False
         sample_i, sample_q = frame.samples[SLOTS * (position // SLOTS) + slot]
         gain = self.gains[beam]
-        return apply_gain(sample_i, gain), apply_gain(sample_q, gain)
+        clamped = gain_clamps(sample_i, gain) or gain_clamps(sample_q, gain)
+        return apply_gain(sample_i, gain), apply_gain(sample_q, gain), clamped
 
     def _emit(self):
         ports = [(False, 0, 0, False)] * LANES
+        clamps = 0
         for output in self.emitting:
             position = self.cycle - output.start - OUTPUT_DELAY
             if not 0 <= position < FRAME_SAMPLES:
                 continue
             for beam in range(LANES):
-                sample = self.output_sample(output, beam, position)
-                output.samples[beam][position] = sample
-                ports[beam] = (True, sample[0], sample[1], position == 0)
+                sample_i, sample_q, clamped = self.output_sample(output, beam, position)
+                output.samples[beam][position] = (sample_i, sample_q)
+                ports[beam] = (True, sample_i, sample_q, position == 0)
+                output.clamped[beam][position] = clamped
+                if clamped:
+                    output.clamps |= 1 << beam
+                    clamps |= 1 << beam
             output.emitted += 1
         self.emitting = [output for output in self.emitting if output.emitted < FRAME_SAMPLES]
+
+        # A clamp and a clear of one bit in the same cycle leave it set
+        self.satstat = self.satstat & ~self.satstat_clear | clamps
+        self.satstat_clear = 0
         return ports
 
     # One edge

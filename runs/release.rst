@@ -291,6 +291,13 @@ with its own configuration, built its hand-off views and ran its project
 checks. The clone's checkout was unchanged at the end (``git status``
 empty).
 
+Release 1.2 builds from its own commit, e8e02f9. For release 2.0 the ECO's
+change was folded into the RTL, model, bench and cases, and its patch,
+stage, configuration and make targets left the head in the same commit, so
+the head no longer builds release 1.2. The stage's ordering fix, commit
+1b79a7b, was checked by run U on the ECO stage alone, from run T's release
+top (ECO run record, section 8), and no full build of release 1.2 was made at that commit.
+
 2.1 Release 1.1 rebuilt
 -----------------------
 

@@ -21,6 +21,7 @@ module rbs_top_tb;
   localparam logic [3:0] OP_READ    = 4'h1;
   localparam logic [3:0] OP_TRAFFIC = 4'h2;
   localparam logic [3:0] OP_WAIT    = 4'h3;
+  localparam logic [3:0] OP_PAUSE   = 4'h4;
   localparam logic [3:0] OP_END     = 4'hF;
 
   // Register map
@@ -29,6 +30,8 @@ module rbs_top_tb;
   localparam logic [15:0] MAPCOMMIT = 16'h0008;
   localparam logic [15:0] CORESTAT  = 16'h000C;
   localparam logic [15:0] GAIN      = 16'h0010;
+  localparam logic [15:0] SATSTAT   = 16'h0020;
+  localparam logic [15:0] UNMAPPED  = 16'h0024;
   localparam logic [15:0] MAP       = 16'h1000;
 
   localparam logic [10:0] CTRL   = 11'h000;
@@ -45,6 +48,9 @@ module rbs_top_tb;
   localparam int          RELOAD      = -777;
   localparam logic [3:0]  MBIST_CODE  = 4'b1000;
   localparam logic [3:0]  BYPASS_CODE = 4'b1111;
+
+  // Straight page: beam b reads lane b at every slot
+  localparam int          STRAIGHT_PAGE = 11;
 
   // ==========================================================================
   // Clocks and resets
@@ -223,7 +229,7 @@ module rbs_top_tb;
   logic [31:0] map_copy  [256];
   logic [63:0] descriptor [64];
   logic [51:0] script [SCRIPT_LINES];
-  logic [79:0] script_out [SCRIPT_FRAMES * FRAME];
+  logic [83:0] script_out [SCRIPT_FRAMES * FRAME];
   int          script_frames = 0;
 
   int          gain      [LANES];
@@ -302,6 +308,32 @@ module rbs_top_tb;
     end
   endfunction
 
+  // Inputs held at one sample over a range of a beam's stream; later holds win
+  localparam int HOLDS = 24;
+
+  int          hold_count = 0;
+  int          hold_beam  [HOLDS];
+  int unsigned hold_first [HOLDS];
+  int unsigned hold_last  [HOLDS];
+  logic [19:0] hold_value [HOLDS];
+
+  function automatic void hold(int beam, int frame, int first, int last, int sample_i, int sample_q);
+    int unsigned start;
+    start = base[beam] + frame * FRAME;
+    hold_beam[hold_count]  = beam;
+    hold_first[hold_count] = start + first;
+    hold_last[hold_count]  = start + last;
+    hold_value[hold_count] = {10'(sample_q), 10'(sample_i)};
+    hold_count++;
+  endfunction
+
+  function automatic logic [19:0] beam_word(int beam, int unsigned index);
+    for (int entry = hold_count - 1; entry >= 0; entry--)
+      if (hold_beam[entry] == beam && index >= hold_first[entry] && index <= hold_last[entry])
+        return hold_value[entry];
+    return 20'(input_word(beam, index));
+  endfunction
+
   // Beam drivers
   bit ready_exempt = 1'b0;
   int ready_low [LANES] = '{0, 0, 0, 0};
@@ -324,7 +356,7 @@ module rbs_top_tb;
         gap[beam] = gap_before(beam, stream[beam]);
         last_accept_ns[beam] = longint'($realtime);
       end
-      next_sample[beam] = 20'(input_word(beam, stream[beam]));
+      next_sample[beam] = beam_word(beam, stream[beam]);
       next_sof[beam]    = sof_flag(beam, stream[beam]);
       next_valid[beam]  = traffic && int'(stream[beam]) < limit[beam] && gap[beam] == 0;
     end
@@ -390,13 +422,14 @@ module rbs_top_tb;
     return int'($signed(value));
   endfunction
 
-  function automatic logic [19:0] impulse_sample(int beam, int position, logic page_valid,
+  // Bit 20 is high when the rounded I or Q value lies outside -512 to 511
+  function automatic logic [20:0] impulse_sample(int beam, int position, logic page_valid,
                                                  logic [3:0] page, logic [63:0] entry);
     logic [31:0] word;
     logic [7:0]  byte_map;
     int          lane;
     int          frame;
-    int unsigned value;
+    logic [19:0] value;
     int          coefficient;
     int          sample_i;
     int          sample_q;
@@ -410,16 +443,17 @@ module rbs_top_tb;
     frame = int'(entry[16 + 8 * lane +: 8]);
     if (frame == 255)
       return '0;
-    value = input_word(lane, base[lane] + FRAME * frame + 16 * (position / 16) + int'(byte_map[3:0]));
+    value = beam_word(lane, base[lane] + FRAME * frame + 16 * (position / 16) + int'(byte_map[3:0]));
     coefficient = frame_impulse[lane][frame % 32];
     sample_i = (coefficient * signed10(value[9:0]) + 32) >>> 6;
     sample_q = (coefficient * signed10(value[19:10]) + 32) >>> 6;
-    sample_i = sat10((sample_i * gain[beam] + 4096) >>> 13);
-    sample_q = sat10((sample_q * gain[beam] + 4096) >>> 13);
-    return {10'(sample_i), 10'(sample_q)};
+    sample_i = (sample_i * gain[beam] + 4096) >>> 13;
+    sample_q = (sample_q * gain[beam] + 4096) >>> 13;
+    return {sample_i != sat10(sample_i) || sample_q != sat10(sample_q),
+            10'(sat10(sample_i)), 10'(sat10(sample_q))};
   endfunction
 
-  function automatic logic [19:0] expected_sample(int beam, int position, logic [63:0] entry, bit alternate);
+  function automatic logic [20:0] expected_sample(int beam, int position, logic [63:0] entry, bit alternate);
     if (alternate)
       return impulse_sample(beam, position, entry[12], entry[11:8], entry);
     return impulse_sample(beam, position, entry[4], entry[3:0], entry);
@@ -445,6 +479,74 @@ module rbs_top_tb;
   longint      sof_edges [64];
   longint      last_sample_edge = 0;
   bit          checker_off = 1'b0;
+  longint      cut_edge = -1;
+  int          cut_position = 0;
+  logic [3:0]  frame_clamps;
+  logic [3:0]  scored;
+
+  // ==========================================================================
+  // Saturation flags
+  // ==========================================================================
+
+  // Core edges, as the output checker counts them, of the last output sample
+  // that clamped (known) or may have clamped, and of the last clear of each
+  // SATSTAT bit (the edges around its W1C transfer, or the core reset).
+  longint clamp_known [LANES] = '{-1, -1, -1, -1};
+  longint clamp_maybe [LANES] = '{-1, -1, -1, -1};
+  longint clear_start [LANES] = '{0, 0, 0, 0};
+  longint clear_end   [LANES] = '{0, 0, 0, 0};
+
+  function automatic bit on_rail(logic [9:0] value);
+    return value == 10'h1FF || value == 10'h200;
+  endfunction
+
+  function automatic void note_clamp(int beam, bit known, bit maybe);
+    if (known)
+      clamp_known[beam] = core_edges;
+    if (known || maybe)
+      clamp_maybe[beam] = core_edges;
+    scored[beam] = 1'b1;
+  endfunction
+
+  // Bits that a clamp after their last clear has set
+  function automatic logic [3:0] satstat_set();
+    logic [3:0] set;
+    for (int beam = 0; beam < LANES; beam++)
+      set[beam] = clamp_known[beam] > clear_end[beam];
+    return set;
+  endfunction
+
+  // A bit must read 1 when set before the read began, and 0 when no output
+  // sample since its clear began may have clamped. Others may read either.
+  function automatic logic [3:0] satstat_judge(logic [31:0] value, logic [3:0] set, string when);
+    logic [3:0] known;
+    for (int beam = 0; beam < LANES; beam++) begin
+      known[beam] = set[beam] || clamp_maybe[beam] < clear_start[beam];
+      if (known[beam] && value[beam] != set[beam])
+        fail($sformatf("SATSTAT bit %0d reads %0b %s, expected %0b", beam, value[beam], when, set[beam]));
+    end
+    if (value[31:4] != 0)
+      fail($sformatf("SATSTAT reads %08h %s, with bits above 3", value, when));
+    return known;
+  endfunction
+
+  function automatic void note_clear(logic [3:0] mask, longint started);
+    for (int beam = 0; beam < LANES; beam++)
+      if (mask[beam]) begin
+        clear_start[beam] = started;
+        clear_end[beam] = core_edges;
+      end
+  endfunction
+
+  // A core reset clears SATSTAT from its assertion until the synchronizer releases
+  always @(negedge core_rst_n)
+    for (int beam = 0; beam < LANES; beam++)
+      clear_start[beam] = core_edges;
+
+  always @(posedge core_clk)
+    if (!core_rst_n || edges_after_core_release < 4)
+      for (int beam = 0; beam < LANES; beam++)
+        clear_end[beam] = core_edges;
 
   function automatic void report_sample(int beam, logic [19:0] got, logic [19:0] want);
     mismatches++;
@@ -457,6 +559,7 @@ module rbs_top_tb;
   function automatic void open_frame();
     in_frame = 1'b1;
     position = 0;
+    frame_clamps = '0;
     if (first_sof_edge < 0) begin
       first_sof_edge = core_edges;
       first_sof_ns = longint'($realtime);
@@ -480,36 +583,79 @@ module rbs_top_tb;
       fail($sformatf("output frame %0d was not expected", frames_seen));
   endfunction
 
+  // Each expectation that the sample matches tells whether it clamped
   function automatic void check_sample();
     for (int beam = 0; beam < LANES; beam++) begin
       logic [19:0] got;
-      logic [19:0] want;
+      logic [20:0] want;
+      logic [20:0] other;
+      int          matched;
+      int          clamped;
       got = {out_i[beam], out_q[beam]};
+      matched = 0;
+      clamped = 0;
       if (scripted) begin
         if (frames_seen < script_frames) begin
-          want = script_out[frames_seen * FRAME + position][20 * beam +: 20];
-          if (got !== want)
-            report_sample(beam, got, want);
+          want = {script_out[frames_seen * FRAME + position][80 + beam],
+                  script_out[frames_seen * FRAME + position][20 * beam +: 20]};
+          if (got !== want[19:0])
+            report_sample(beam, got, want[19:0]);
+          else begin
+            matched++;
+            clamped += int'(want[20]);
+          end
         end
       end else if (frame_any_zero) begin
         match_zero &= got == '0;
+        if (got == '0)
+          matched++;
+        want = expected_sample(beam, position, next_entry, 1'b0);
         if (match_next)
-          match_next &= got == expected_sample(beam, position, next_entry, 1'b0);
-        if (match_next_alternate)
-          match_next_alternate &= got == expected_sample(beam, position, next_entry, 1'b1);
+          match_next &= got == want[19:0];
+        if (got == want[19:0]) begin
+          matched++;
+          clamped += int'(want[20]);
+        end
+        if (match_next_alternate) begin
+          other = expected_sample(beam, position, next_entry, 1'b1);
+          match_next_alternate &= got == other[19:0];
+          if (got == other[19:0]) begin
+            matched++;
+            clamped += int'(other[20]);
+          end
+        end
       end else if (!frame_entry[15]) begin
         want = expected_sample(beam, position, frame_entry, 1'b0);
-        match_main &= got == want;
-        if (match_alternate)
-          match_alternate &= got == expected_sample(beam, position, frame_entry, 1'b1);
-        if (got != want && !match_alternate)
-          report_sample(beam, got, want);
+        frame_clamps[beam] |= want[20];
+        match_main &= got == want[19:0];
+        if (got == want[19:0]) begin
+          matched++;
+          clamped += int'(want[20]);
+        end
+        if (match_alternate) begin
+          other = expected_sample(beam, position, frame_entry, 1'b1);
+          match_alternate &= got == other[19:0];
+          if (got == other[19:0]) begin
+            matched++;
+            clamped += int'(other[20]);
+          end
+        end
+        if (got != want[19:0] && !match_alternate)
+          report_sample(beam, got, want[19:0]);
       end
+      if (matched == 0)
+        note_clamp(beam, 1'b0, on_rail(got[19:10]) || on_rail(got[9:0]));
+      else
+        note_clamp(beam, clamped == matched, clamped != 0);
     end
   endfunction
 
   function automatic void close_frame(bit complete);
     in_frame = 1'b0;
+    if (!complete) begin
+      cut_edge = core_edges;
+      cut_position = position;
+    end
     if (scripted) begin
       if (!complete)
         fail($sformatf("scripted frame %0d cut at position %0d", frames_seen, position));
@@ -534,6 +680,9 @@ module rbs_top_tb;
                  match_main ? frame_entry[3:0] : frame_entry[11:8], frame_entry[3:0]);
       if (!match_main && !match_alternate)
         fail($sformatf("output frame %0d differs from the model", frames_seen));
+      if (match_main && complete && frame_clamps != frame_entry[51:48])
+        fail($sformatf("output frame %0d clamps on beams %01h, the model on %01h", frames_seen, frame_clamps,
+                       frame_entry[51:48]));
       if (frame_entry[13] && complete)
         fail($sformatf("output frame %0d ran on through the reset", frames_seen));
       if (!frame_entry[13] && !complete)
@@ -544,6 +693,7 @@ module rbs_top_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    scored = '0;
     if (!checker_off && core_edges > 4) begin
       for (int beam = 1; beam < LANES; beam++)
         if (out_valid[beam] !== out_valid[0] || out_sof[beam] !== out_sof[0])
@@ -576,6 +726,9 @@ module rbs_top_tb;
         end
       end
     end
+    for (int beam = 0; beam < LANES; beam++)
+      if (out_valid[beam] && !scored[beam])
+        note_clamp(beam, 1'b0, on_rail(out_i[beam]) || on_rail(out_q[beam]));
   end
 
   function automatic bit outputs_finished();
@@ -606,12 +759,16 @@ module rbs_top_tb;
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
+    longint started;
     int response;
+    started = core_edges;
     u_ahb.transfer(1'b1, address, 3'd2, data, unused, response);
     if (response != OKAY)
       fail($sformatf("write %04h = %08h response %0d, expected OKAY", address, data, response));
     else
       track(address, data);
+    if (response == OKAY && address == SATSTAT)
+      note_clear(data[3:0], started);
   endtask
 
   task automatic write_refused(input logic [15:0] address, input logic [31:0] data,
@@ -648,6 +805,27 @@ module rbs_top_tb;
       fail($sformatf("read %04h size %0d response %0d, expected ERROR", address, size, response));
   endtask
 
+  // SATSTAT against the flags seen at the outputs
+  task automatic satstat_check(input string when, output logic [31:0] value, output logic [3:0] known);
+    logic [3:0] set;
+    int response;
+    @(posedge hclk);
+    set = satstat_set();
+    u_ahb.transfer_now(1'b0, SATSTAT, 3'd2, 32'h0, value, response);
+    if (response != OKAY)
+      fail($sformatf("SATSTAT read %s got response %0d", when, response));
+    known = satstat_judge(value, set, when);
+  endtask
+
+  // The scenario must leave every bit decided, at the value given
+  task automatic satstat_expect(input logic [3:0] expected, input string when);
+    logic [31:0] value;
+    logic [3:0]  known;
+    satstat_check(when, value, known);
+    if (known != 4'hF || value[3:0] != expected)
+      fail($sformatf("SATSTAT %01h %s (bits %01h decided), expected %01h", value[3:0], when, known, expected));
+  endtask
+
   // MAPSTAT fields
   function automatic bit page_known(logic [31:0] status);
     return status[17];
@@ -682,9 +860,17 @@ module rbs_top_tb;
   // Setup
   // ==========================================================================
 
+  function automatic logic [31:0] straight_word(int slot);
+    logic [31:0] word;
+    for (int beam = 0; beam < LANES; beam++)
+      word[8 * beam +: 8] = {2'b10, 2'(beam), 4'(slot)};
+    return word;
+  endfunction
+
   task automatic write_page(input int page);
     for (int word = 0; word < 16; word++)
-      write(MAP + 16'(64 * page + 4 * word), map_file[16 * page + word]);
+      write(MAP + 16'(64 * page + 4 * word),
+            page == STRAIGHT_PAGE ? straight_word(word) : map_file[16 * page + word]);
   endtask
 
   task automatic impulse_lane(input int lane, input int coefficient);
@@ -870,12 +1056,13 @@ module rbs_top_tb;
   // Runs
   // ==========================================================================
 
-  // One line of a model script: op [51:48], address [47:32], data [31:0]
-  task automatic play_script(output int lines);
+  // One line of a model script: op [51:48], address [47:32], data [31:0].
+  // A call plays from line first up to a pause or the end.
+  task automatic play_script(input int first, output int lines);
     logic [3:0]  op;
     logic [15:0] address;
     logic [31:0] data;
-    lines = 0;
+    lines = first;
     do begin
       {op, address, data} = script[lines];
       lines++;
@@ -884,11 +1071,12 @@ module rbs_top_tb;
         OP_READ:    read_check(address, data);
         OP_TRAFFIC: traffic = 1'b1;
         OP_WAIT:    while (stream[address[1:0]] < data) @(posedge core_clk);
+        OP_PAUSE:   ;
         OP_END:     script_frames = int'(data);
         default:    fail($sformatf("script line %0d has op %0h", lines, op));
       endcase
-    end while (op != OP_END && lines < SCRIPT_LINES);
-    if (script_frames == 0 || script_frames > SCRIPT_FRAMES)
+    end while (op != OP_END && op != OP_PAUSE && lines < SCRIPT_LINES);
+    if (op == OP_END && (script_frames == 0 || script_frames > SCRIPT_FRAMES))
       fail($sformatf("script gives %0d output frames", script_frames));
   endtask
 
@@ -902,7 +1090,7 @@ module rbs_top_tb;
     longint end_ns;
 
     wait_page_known(status);
-    play_script(entries);
+    play_script(0, entries);
     for (int word = 0; word < 16; word++)
       page[word] = map_file[16 + word];
     start_ns = longint'($realtime);
@@ -935,6 +1123,9 @@ module rbs_top_tb;
     $display("FIGURE power_end_ns %0d", end_ns);
     $display("workload: %0d script lines, %0d output frames over %0d cycles", entries, frames_seen,
              last_sample_edge - first_sof_edge + 1);
+
+    // SATSTAT after the traffic, from the model
+    play_script(entries, entries);
   endtask
 
   // Beam 1 runs alone for two frames before the others start. Every lane is
@@ -944,7 +1135,7 @@ module rbs_top_tb;
     int lines;
     wait_page_known(status);
     fork
-      play_script(lines);
+      play_script(0, lines);
       begin
         // Both solo frames have started here, and no lane frame is complete yet
         while (int'(stream[0]) < base[0] + 400)
@@ -955,6 +1146,7 @@ module rbs_top_tb;
       end
     join
     drain();
+    play_script(lines, lines);
     $display("carriers: %0d script lines, %0d output frames", lines, frames_seen);
   endtask
 
@@ -964,6 +1156,8 @@ module rbs_top_tb;
     logic [31:0] status;
     logic [31:0] unused;
     logic [31:0] value;
+    logic [3:0]  set;
+    logic [3:0]  known;
     int in_flight;
     int first;
     int waits;
@@ -985,6 +1179,16 @@ module rbs_top_tb;
       read_check(lane_address(lane, CARCFG), CARRIER_ALL);
     end
 
+    // SATSTAT on the first edge after a fabric reset keeps its bits
+    set = satstat_set();
+    if (set == 0)
+      fail("resets: no SATSTAT bit set before the fabric reset");
+    pulse_fabric_reset_then(1'b0, SATSTAT, 32'h0, first, value);
+    if (first != OKAY)
+      fail($sformatf("SATSTAT read on the first edge after a fabric reset got response %0d", first));
+    else
+      void'(satstat_judge(value, set, "on the first edge after a fabric reset"));
+
     // Slot map read on the first edge after a fabric reset
     @(posedge hclk);
     #4;
@@ -998,7 +1202,7 @@ module rbs_top_tb;
 
     // Fabric reset in the first cycle of an ERROR response
     fork
-      u_ahb.transfer(1'b0, 16'h0020, 3'd2, 32'h0, unused, in_flight);
+      u_ahb.transfer(1'b0, UNMAPPED, 3'd2, 32'h0, unused, in_flight);
       begin
         do begin
           @(posedge hclk);
@@ -1047,6 +1251,9 @@ module rbs_top_tb;
     for (int beam = 0; beam < LANES; beam++)
       read_check(GAIN + 16'(4 * beam), beam == 3 ? 32'h654 : 32'(gains[beam]));
     read_check(CORESTAT, 32'h10F, 32'h10F);
+    satstat_check("before the core reset", value, known);
+    if (value == 0)
+      fail("resets: no SATSTAT bit set before the core reset");
 
     // Core reset alone, with a write in flight
     wait_point(4, 200);
@@ -1076,6 +1283,24 @@ module rbs_top_tb;
     ready_exempt = 1'b0;
     check_core_reset_outcome(status);
     $display("resets: core write in flight ERROR, first access after the core reset response %0d", first);
+    satstat_expect(4'h0, "after a core reset alone");
+
+    // Core reset alone with the beams at zero, and SATSTAT in the first hclk cycle after
+    ready_exempt = 1'b1;
+    @(posedge hclk);
+    #4;
+    core_rst_n = 1'b0;
+    for (int beam = 0; beam < LANES; beam++)
+      gain[beam] = 256;
+    repeat (20) @(posedge core_clk);
+    @(posedge hclk);
+    core_rst_n <= 1'b1;
+    u_ahb.transfer_now(1'b0, SATSTAT, 3'd2, 32'h0, value, first);
+    if (first == OKAY && value != 32'h0 || first != OKAY && first != ERROR)
+      fail($sformatf("SATSTAT read in the first cycle after a core reset got response %0d, %08h", first, value));
+    repeat (8) @(posedge core_clk);
+    ready_exempt = 1'b0;
+    satstat_expect(4'h0, "after the second core reset");
     restart_software(3);
     wait_point(6, 100);
     for (int lane = 0; lane < LANES; lane++)
@@ -1100,6 +1325,12 @@ module rbs_top_tb;
       if (first != OKAY || value[18] != (edge_number <= 3) || value[17])
         fail($sformatf("MAPSTAT read on edge %0d after a joint reset: response %0d, %08h",
                        edge_number, first, value));
+    end
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      joint_reset_then(edge_number, 1'b0, SATSTAT, 32'h0, first, value, waits);
+      if (first != (edge_number <= 2 ? ERROR : OKAY) || first == OKAY && value != 32'h0)
+        fail($sformatf("SATSTAT read on edge %0d after a joint reset: response %0d, %08h", edge_number, first,
+                       value));
     end
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin
       joint_reset_then(edge_number, 1'b1, GAIN + 16'(4 * edge_number), 32'(16 * edge_number),
@@ -1304,11 +1535,47 @@ module rbs_top_tb;
     drain();
   endtask
 
+  // Lane L clamps from FLIGHT_POSITION + 2 L of its first frame, so that
+  // whichever tck edge starts BIST, some beam has its first clamped sample
+  // in the beam pipeline.
+  localparam int FLIGHT_POSITION = 256;
+  localparam int FLIGHT_LEAD     = 1;
+  localparam int UPDATE_TO_STOP  = 21;
+
+  int flight_gains [LANES] = '{4095, 4093, 1000, 4095};
+
+  function automatic void flight_inputs();
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold(lane, 0, 32, FLIGHT_POSITION + 2 * lane - 1, 0, 0);
+      hold(lane, 0, FLIGHT_POSITION + 2 * lane, FRAME - 1, -512, -512);
+    end
+  endfunction
+
+  // Beams whose SATSTAT bit must stay 0 and that had a clamped sample in
+  // the pipeline, the first five positions after the outputs stopped
+  function automatic logic [3:0] in_flight_clamps();
+    logic [3:0]  beams;
+    logic [20:0] want;
+    beams = '0;
+    for (int beam = 0; beam < LANES; beam++)
+      if (clamp_maybe[beam] < clear_start[beam])
+        for (int ahead = 0; ahead < 5; ahead++) begin
+          want = expected_sample(beam, cut_position + ahead, frame_entry, 1'b0);
+          beams[beam] |= want[20];
+        end
+    return beams;
+  endfunction
+
   task automatic run_bist();
     logic [31:0] status;
+    logic [31:0] value;
+    logic [3:0]  known;
+    logic [3:0]  in_flight;
     logic [3:0]  captured_ir;
     logic [63:0] captured;
     logic [63:0] bypass;
+    longint target;
+    longint decided;
     int polls;
 
     // TAP before traffic
@@ -1321,15 +1588,30 @@ module rbs_top_tb;
     if (bypass[8:0] !== 9'h14A)
       fail($sformatf("BYPASS returned %03h", bypass[8:0]));
 
-    impulse_setup(2);
-    wait_point(1, 100);
+    impulse_setup(STRAIGHT_PAGE);
 
-    // BIST under traffic, stopped by a test reset
+    // BIST under traffic, started with clamped samples in flight and SATSTAT
+    // clear, and stopped by a test reset. The Update-DR is placed on the tck
+    // edge that brings the output stop FLIGHT_LEAD edges before lane 0's
+    // first clamped sample.
     u_tap.shift_ir(MBIST_CODE, captured_ir);
+    bist_scan(1'b1, 1'b1, captured);
+    wait_after_output(0, 48);
+    write(SATSTAT, 32'hF);
+    satstat_expect(4'h0, "before memory BIST");
+    target = sof_edges[0] + FLIGHT_POSITION - FLIGHT_LEAD;
+    do @(negedge jtag_tck); while (core_edges + UPDATE_TO_STOP < target);
+    decided = core_edges;
     bist_stopping = 1'b1;
     ready_exempt = 1'b1;
-    bist_scan(1'b1, 1'b0, captured);
+    u_tap.update_from_pause();
     repeat (24) @(posedge core_clk);
+    in_flight = in_flight_clamps();
+    $display("bist: outputs stopped %0d edges after the chosen tck edge, at position %0d, in flight on beams %01h",
+             cut_edge - decided, cut_position, in_flight);
+    if (cut_edge < 0 || in_flight == 0)
+      fail($sformatf("no clamped sample in flight when memory BIST started, outputs stopped at position %0d",
+                     cut_position));
     bist_strict = 1'b1;
     read(MAPSTAT, status);
     if (!status[19])
@@ -1339,6 +1621,10 @@ module rbs_top_tb;
     read_refused(lane_address(0, COEF));
     write_refused(lane_address(1, SINE + 5), 32'h0);
     write_refused(MAPCOMMIT, 32'd2);
+    satstat_check("in memory BIST", value, known);
+    if (known != 4'hF || (value[3:0] & in_flight) != 0)
+      fail($sformatf("SATSTAT %01h in memory BIST (bits %01h decided), in flight %01h", value[3:0], known,
+                     in_flight));
     repeat (1500) @(posedge core_clk);
     bist_strict = 1'b0;
     test_reset_then_idcode();
@@ -1348,6 +1634,7 @@ module rbs_top_tb;
     wait_page_known(status);
     if (status[19] || status[4] || status[12])
       fail($sformatf("MAPSTAT %08h after the stopped BIST", status));
+    satstat_check("after the stopped BIST", value, known);
     for (int lane = 0; lane < LANES; lane++)
       read_check(lane_address(lane, STATUS), 32'h0, 32'h1);
 
@@ -1403,8 +1690,45 @@ module rbs_top_tb;
     bist_with_fault(4'hA);
   endtask
 
-  task automatic run_refused();
+  // Single samples on the clamp rails: lane, I, Q and the SATSTAT after
+  // each. One-tap lanes of 131 and 129 give 1023, -1025 and 1024, -1026 at
+  // gain 4095 (the rails and one beyond), and lanes of -2046 and 2047 give
+  // 16336, 16368 and -16376 at gain 256 (511, 512 and -512).
+  localparam int PROBES           = 14;
+  localparam int QUIET_FRAME      = 5;
+  localparam int PROBE_FRAME      = 6;
+  localparam int PROBE_POSITION   = 256;
+  localparam int RAISE_AFTER      = 11;
+  localparam int PAIR_FRAME       = PROBE_FRAME + PROBES;
+  localparam int LOUD_FRAME       = PAIR_FRAME + 1;
+  localparam int LOUD_FRAMES      = 3;
+  localparam int LOUD_CLEARS      = 16;
+  localparam int PROBE_RUN_FRAMES = LOUD_FRAME + LOUD_FRAMES + 1;
 
+  int         probe_coefficients [LANES] = '{131, 129, -2046, 2047};
+  int         probe_gains [LANES]        = '{4095, 4095, 256, 256};
+  int         probe_lane [PROBES]        = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 0};
+  int         probe_i [PROBES]           = '{500, 0, -501, 0, 508, 0, -509, 0, -511, -512, 0, -512, 32, 511};
+  int         probe_q [PROBES]           = '{0, 500, 0, -501, 0, 508, 0, -509, -511, 0, -512, 511, 0, 0};
+  logic [3:0] probe_satstat [PROBES]     = '{4'h0, 4'h0, 4'h0, 4'h0, 4'h2, 4'h2, 4'h2, 4'h2,
+                                             4'h0, 4'h4, 4'h4, 4'h0, 4'h8, 4'h1};
+
+  function automatic void probe_inputs();
+    for (int lane = 0; lane < LANES; lane++)
+      hold(lane, QUIET_FRAME, 0, (PROBE_RUN_FRAMES - QUIET_FRAME) * FRAME - 1, 0, 0);
+    for (int probe = 0; probe < PROBES; probe++)
+      hold(probe_lane[probe], PROBE_FRAME + probe, PROBE_POSITION, PROBE_POSITION, probe_i[probe],
+           probe_q[probe]);
+    hold(0, PAIR_FRAME, PROBE_POSITION, PROBE_POSITION, 511, 0);
+    hold(2, PAIR_FRAME, PROBE_POSITION, PROBE_POSITION, -512, 0);
+    hold(0, LOUD_FRAME, 0, LOUD_FRAMES * FRAME - 1, 511, 511);
+  endfunction
+
+  task automatic run_refused();
+    logic [31:0] status;
+
+    wait_page_known(status);
+    write_page(STRAIGHT_PAGE);
     impulse_setup(2);
     wait_point(1, 50);
 
@@ -1417,9 +1741,11 @@ module rbs_top_tb;
     write_refused(GAIN + 16'h2, 32'h7);
     read_refused(MAP + 16'h0001);
     read_refused(lane_address(0, CTRL) + 16'h3);
+    read_refused(SATSTAT, 3'd1);
+    write_refused(SATSTAT + 16'h2, 32'hF);
 
     // Unmapped
-    read_refused(16'h0020);
+    read_refused(UNMAPPED);
     write_refused(16'h0FFC, 32'h1);
     read_refused(16'h1400);
     write_refused(16'h7FFC, 32'h1);
@@ -1468,6 +1794,44 @@ module rbs_top_tb;
     write_refused(lane_address(1, COMMIT), 32'h1);
     write(lane_address(1, CARCFG), CARRIER_ALL);
     write(lane_address(1, COMMIT), 32'h1);
+
+    // Single samples on and beyond the clamp rails, one a frame
+    wait_point(4, 100);
+    write(MAPCOMMIT, STRAIGHT_PAGE);
+    wait_after_output(QUIET_FRAME, 16);
+    for (int beam = 0; beam < LANES; beam++)
+      write(GAIN + 16'(4 * beam), 32'(probe_gains[beam]));
+    write(SATSTAT, 32'hF);
+    satstat_expect(4'h0, "with every beam at zero");
+    for (int probe = 0; probe < PROBES; probe++) begin
+      wait_after_output(PROBE_FRAME + probe, PROBE_POSITION + 24);
+      satstat_expect(probe_satstat[probe], $sformatf("after probe %0d", probe));
+      write(SATSTAT, 32'hF);
+      if (probe == RAISE_AFTER)
+        write(GAIN + 16'hC, 32'd4095);
+    end
+
+    // Beams 0 and 2 clamp together, and single bits are cleared
+    wait_after_output(PAIR_FRAME, PROBE_POSITION + 24);
+    satstat_expect(4'h5, "with beams 0 and 2 clamped");
+    write(SATSTAT, 32'h1);
+    satstat_expect(4'h4, "after a write of 1");
+    write(SATSTAT, 32'h0);
+    satstat_expect(4'h4, "after a write of 0");
+    write(SATSTAT, 32'hFFFF_FFF0);
+    satstat_expect(4'h4, "after a write above bit 3");
+    write(SATSTAT, 32'h4);
+    satstat_expect(4'h0, "after a write of 4");
+
+    // Clears while beam 0 clamps on every sample, so that each meets a set
+    wait_after_output(LOUD_FRAME, 32);
+    for (int clear = 0; clear < LOUD_CLEARS; clear++) begin
+      write(SATSTAT, 32'h1);
+      satstat_expect(4'h1, $sformatf("after clear %0d with beam 0 clamping", clear));
+    end
+    wait_after_output(LOUD_FRAME + LOUD_FRAMES, 32);
+    write(SATSTAT, 32'hF);
+    satstat_expect(4'h0, "after beam 0 stopped clamping");
     drain();
   endtask
 
@@ -1634,6 +1998,9 @@ module rbs_top_tb;
     end
   endtask
 
+  logic [31:0] final_satstat;
+  logic [3:0]  final_known;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1647,6 +2014,10 @@ module rbs_top_tb;
            test_name == "reload"       ? 15 : test_name == "unread"     ? 16 :
            test_name == "skew"         ? 17 : test_name == "bist"       ? 18 :
            test_name == "refused"      ? 19 : test_name == "bubbles"    ? 20 : 21;
+    if (test_name == "refused")
+      impulse = probe_coefficients;
+    if (test_name == "bist")
+      gains = flight_gains;
     for (int lane = 0; lane < LANES; lane++) begin
       gain[lane] = 256;
       impulse_now[lane] = impulse[lane];
@@ -1675,6 +2046,8 @@ module rbs_top_tb;
       set_offsets(0, 0, 0, 0, 7);
     else if (test_name == "bubbles")
       set_offsets(0, 0, 0, 0, 9);
+    else if (test_name == "refused")
+      set_offsets(0, 0, 0, 0, PROBE_RUN_FRAMES);
     else if (test_name == "workload")
       set_offsets(0, 0, 0, 0, 4);
     else if (test_name == "carriers") begin
@@ -1682,6 +2055,10 @@ module rbs_top_tb;
       limit[1] += SOLO_FRAMES * FRAME;
     end else
       set_offsets(0, 0, 0, 0, 6);
+    if (test_name == "refused")
+      probe_inputs();
+    if (test_name == "bist")
+      flight_inputs();
     if (test_name == "bubbles") begin
       bubbles = 1'b1;
       extra_sof_beam = 1;
@@ -1716,6 +2093,9 @@ module rbs_top_tb;
       "bubbles":      run_bubbles();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // SATSTAT against the flags seen at the outputs
+    satstat_check("at the end of the run", final_satstat, final_known);
 
     // Verdict
     checker_off = 1'b1;

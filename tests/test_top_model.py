@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from rbs_lane_model import FRAME_SAMPLES, Lane  # noqa: E402
 from rbs_top_model import (  # noqa: E402
     ADDR_CORESTAT, ADDR_GAIN, ADDR_ID, ADDR_MAP, ADDR_MAPCOMMIT, ADDR_MAPSTAT,
-    GROUP_WINDOW, ID_VALUE, LANES, Top, apply_gain, lane_address, map_entry,
-    map_word_conflict,
+    ADDR_SATSTAT, GROUP_WINDOW, ID_VALUE, LANES, Top, apply_gain, gain_clamps,
+    lane_address, map_entry, map_word_conflict,
 )
 
 CTRL, STATUS, COMMIT, CARCFG, CARFRQ, COEF, SINE = 0x000, 0x001, 0x002, 0x010, 0x011, 0x400, 0x600
@@ -120,6 +120,20 @@ def test_gain_rounding_and_saturation():
     assert apply_gain(32767, 4095) == 511
     assert apply_gain(-32768, 4095) == -512
     assert apply_gain(-32768, 0) == 0
+
+
+def test_clamp_rails():
+    assert not gain_clamps(16367, 256) and apply_gain(16367, 256) == 511
+    assert gain_clamps(16368, 256)
+    assert not gain_clamps(-16400, 256) and apply_gain(-16400, 256) == -512
+    assert gain_clamps(-16401, 256)
+    assert not gain_clamps(1023, 4095) and apply_gain(1023, 4095) == 511
+    assert gain_clamps(1024, 4095)
+    assert not gain_clamps(-1025, 4095) and apply_gain(-1025, 4095) == -512
+    assert gain_clamps(-1026, 4095)
+    for sample in (-32768, 32767):
+        assert not gain_clamps(sample, 127)
+        assert gain_clamps(sample, 128) == (sample > 0)
 
 
 def test_map_entry():
@@ -351,12 +365,84 @@ def test_address_decode():
     assert top.access(False, ADDR_ID) == (False, ID_VALUE)
     assert top.access(False, ADDR_ID, size=1)[0]
     assert top.access(True, ADDR_GAIN + 2, 1)[0]
-    for address in (0x0020, 0x0FFC, 0x1400, 0x7FFC, lane_address(0, 3), lane_address(1, 0x20),
+    for address in (0x0024, 0x0FFC, 0x1400, 0x7FFC, lane_address(0, 3), lane_address(1, 0x20),
                     lane_address(3, 0x700)):
         assert top.access(False, address)[0], hex(address)
     for address in (ADDR_ID, ADDR_MAPSTAT, ADDR_CORESTAT):
         assert top.access(True, address, 0)[0], hex(address)
     assert top.access(False, ADDR_GAIN + 12) == (False, 256)
+    assert top.access(False, ADDR_SATSTAT) == (False, 0)
+    assert top.access(True, ADDR_SATSTAT, 0xF) == (False, 0)
+
+
+# ----------------------------------------------------------------------------
+# Saturation flags
+# ----------------------------------------------------------------------------
+
+def clamp_bench(gains, frames=2):
+    """Lane outputs of about 32 times the input, so that gain 4095 clamps most samples."""
+    bench = Bench(frames=frames, coefficient=2047)
+    for beam, gain in enumerate(gains):
+        bench.write(ADDR_GAIN + 4 * beam, gain)
+    return bench
+
+
+def satstat(top):
+    refused, value = top.access(False, ADDR_SATSTAT)
+    assert not refused
+    return value
+
+
+def test_satstat_bit_per_beam():
+    for beam in range(LANES):
+        bench = clamp_bench([4095 if b == beam else 127 for b in range(LANES)])
+        bench.run()
+        assert satstat(bench.top) == 1 << beam, beam
+
+
+def test_satstat_write_one_clears():
+    bench = clamp_bench([4095, 0, 4095, 100])
+    bench.run()
+    assert satstat(bench.top) == 0x5
+    for data, expected in ((0x1, 0x4), (0x0, 0x4), (0xFFFFFFF0, 0x4), (0x4, 0x0)):
+        assert bench.top.access(True, ADDR_SATSTAT, data) == (False, 0)
+        assert satstat(bench.top) == expected, hex(data)
+        bench.step()
+        assert satstat(bench.top) == expected, hex(data)
+
+
+def test_satstat_set_wins_over_clear():
+    bench = clamp_bench([1024, 0, 0, 0], frames=3)
+    while not bench.top.outputs or bench.top.outputs[0].emitted < 8:
+        bench.step()
+    outcomes = set()
+    for _ in range(200):
+        bench.top.access(True, ADDR_SATSTAT, 0xF)
+        bench.step()
+        output = bench.top.outputs[-1]
+        clamped = output.clamped[0][output.emitted - 1]
+        assert satstat(bench.top) == int(clamped), output.emitted
+        outcomes.add(clamped)
+    assert outcomes == {False, True}
+
+
+def test_satstat_kept_through_bist_and_cleared_by_core_reset():
+    bench = clamp_bench([4095, 0, 4095, 0])
+    while bench.stream[0] < bench.base[0] + FRAME_SAMPLES + 200:
+        bench.step()
+    assert satstat(bench.top) == 0x5
+    bench.top.bist_start()
+    bench.wait(50)
+    assert satstat(bench.top) == 0x5
+    bench.top.bist_stop()
+    bench.wait(50)
+    assert satstat(bench.top) == 0x5
+    bench.top.fabric_reset()
+    assert satstat(bench.top) == 0x5
+    bench.top.core_reset(True)
+    assert bench.top.access(False, ADDR_SATSTAT)[0]
+    bench.top.core_reset(False)
+    assert satstat(bench.top) == 0
 
 
 def test_frame_sync_of_a_disabled_lane_alone_gives_zero_frames():

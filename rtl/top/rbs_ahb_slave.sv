@@ -71,6 +71,7 @@ module rbs_ahb_slave (
   logic        is_commit;
   logic        is_corestat;
   logic        is_gain;
+  logic        is_satstat;
   logic        is_map;
   logic        is_lane;
   logic        lane_memory;
@@ -109,6 +110,7 @@ module rbs_ahb_slave (
   assign is_commit   = (address == 14'h0002);
   assign is_corestat = (address == 14'h0003);
   assign is_gain     = (address[15:4] == 12'h001);
+  assign is_satstat  = (address == 14'h0008);
   assign is_map      = (address[15:10] == 6'b000100);
   assign is_lane     = address[15];
   assign lane_memory = address[12];
@@ -199,7 +201,7 @@ module rbs_ahb_slave (
       decode_error = !write || commit_refused;
     end else if (is_corestat) begin
       decode_error = write;
-    end else if (is_gain) begin
+    end else if (is_gain || is_satstat) begin
       decode_error = 1'b0;
     end else if (is_lane) begin
       decode_error = bist_active && lane_memory;

@@ -24,7 +24,8 @@ module rbs_beam_output (
   output logic [9:0]       out_i,
   output logic [9:0]       out_q,
   output logic             out_valid,
-  output logic             out_sof
+  output logic             out_sof,
+  output logic             out_saturated
 );
 
   localparam int PRODUCT_WIDTH = 28;
@@ -117,12 +118,17 @@ module rbs_beam_output (
   // Rounding, saturation and output register
   // ==========================================================================
 
+  function automatic logic signed [PRODUCT_WIDTH-14:0] round_product(logic signed [PARTIAL_WIDTH-1:0] high,
+                                                                     logic signed [PARTIAL_WIDTH-1:0] low);
+    logic signed [PRODUCT_WIDTH-1:0] product;
+    product = (PRODUCT_WIDTH'(high) <<< 6) + PRODUCT_WIDTH'(low);
+    return (PRODUCT_WIDTH-13)'((product + PRODUCT_WIDTH'(4096)) >>> 13);
+  endfunction
+
   function automatic logic [9:0] round_saturate(logic signed [PARTIAL_WIDTH-1:0] high,
                                                  logic signed [PARTIAL_WIDTH-1:0] low);
-    logic signed [PRODUCT_WIDTH-1:0]  product;
     logic signed [PRODUCT_WIDTH-14:0] shifted;
-    product = (PRODUCT_WIDTH'(high) <<< 6) + PRODUCT_WIDTH'(low);
-    shifted = (PRODUCT_WIDTH-13)'((product + PRODUCT_WIDTH'(4096)) >>> 13);
+    shifted = round_product(high, low);
     if (shifted > 511) begin
       return 10'sd511;
     end else if (shifted < -512) begin
@@ -132,22 +138,43 @@ module rbs_beam_output (
     end
   endfunction
 
+  function automatic logic clamped(logic signed [PARTIAL_WIDTH-1:0] high,
+                                   logic signed [PARTIAL_WIDTH-1:0] low);
+    logic signed [PRODUCT_WIDTH-14:0] shifted;
+    shifted = round_product(high, low);
+    return (shifted > 511) || (shifted < -512);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_sof   <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
+      out_valid     <= 1'b0;
+      out_sof       <= 1'b0;
+      out_i         <= '0;
+      out_q         <= '0;
+      out_saturated <= 1'b0;
     end else if (product_valid && !bist_mode) begin
-      out_valid <= 1'b1;
-      out_sof   <= product_sof;
-      out_i     <= round_saturate(high_i, low_i);
-      out_q     <= round_saturate(high_q, low_q);
+      out_valid     <= 1'b1;
+      out_sof       <= product_sof;
+      out_i         <= round_saturate(high_i, low_i);
+      out_q         <= round_saturate(high_q, low_q);
+      out_saturated <= clamped(high_i, low_i) || clamped(high_q, low_q);
     end else begin
-      out_valid <= 1'b0;
-      out_sof   <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
+      out_valid     <= 1'b0;
+      out_sof       <= 1'b0;
+      out_i         <= '0;
+      out_q         <= '0;
+      out_saturated <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (out_valid || !out_saturated)
+        else $error("saturation flag without a valid sample");
     end
   end
 

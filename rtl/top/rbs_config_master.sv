@@ -32,7 +32,8 @@ module rbs_config_master (
   output logic [3:0]        commit_page,
   input  logic [3:0]        lane_joined,
   input  logic [3:0]        lane_sof_error,
-  input  logic              frame_running
+  input  logic              frame_running,
+  input  logic [3:0]        beam_saturated
 );
 
   localparam logic [11:0] GAIN_RESET = 12'd256;
@@ -56,6 +57,9 @@ module rbs_config_master (
   logic        is_gain;
   logic [1:0]  gain_index;
   logic        gain_write;
+  logic        is_satstat;
+  logic        satstat_write;
+  logic [3:0]  satstat;
   logic        lane_refused;
 
   logic        local_answer;
@@ -91,6 +95,7 @@ module rbs_config_master (
   assign is_corestat = (address == 14'h0003);
   assign is_gain     = (address[13:2] == 12'h001);
   assign gain_index  = address[1:0];
+  assign is_satstat  = (address == 14'h0008);
 
   // Memories belong to the BIST engines while it runs.
   assign lane_refused = bist_mode && address[10];
@@ -113,21 +118,40 @@ module rbs_config_master (
       local_read_data = {23'd0, frame_running, lane_sof_error, lane_joined};
     end else if (is_gain) begin
       local_read_data = {20'd0, gain[gain_index]};
+    end else if (is_satstat) begin
+      local_read_data = {28'd0, satstat};
     end else begin
       local_error = 1'b1;
     end
   end
 
-  assign local_answer = (state == EXECUTE) && !is_lane;
-  assign gain_write   = local_answer && is_gain && write;
-  assign commit       = local_answer && is_commit && !local_error;
-  assign commit_page  = write_data[3:0];
+  assign local_answer  = (state == EXECUTE) && !is_lane;
+  assign gain_write    = local_answer && is_gain && write;
+  assign satstat_write = local_answer && is_satstat && write;
+  assign commit        = local_answer && is_commit && !local_error;
+  assign commit_page   = write_data[3:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= {4{GAIN_RESET}};
     end else if (gain_write) begin
       gain[gain_index] <= write_data[11:0];
+    end
+  end
+
+  // A flag that arrives with a clear of its own bit wins, so that no
+  // saturation is lost between a read and the write that clears it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      satstat <= '0;
+    end else begin
+      for (int beam = 0; beam < 4; beam++) begin
+        if (beam_saturated[beam]) begin
+          satstat[beam] <= 1'b1;
+        end else if (satstat_write && write_data[beam]) begin
+          satstat[beam] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -191,6 +215,30 @@ module rbs_config_master (
       answer           = cfg_ack[lane];
       answer_error     = cfg_err[lane];
       answer_read_data = cfg_err[lane] ? 32'd0 : cfg_rdata[lane];
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The flags of the previous cycle only serve the check below.
+  logic [3:0] saturated_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_seen <= '0;
+    end else begin
+      saturated_seen <= beam_saturated;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int beam = 0; beam < 4; beam++) begin
+      if (rst_n && saturated_seen[beam]) begin
+        assert (satstat[beam])
+          else $error("beam %0d: saturation lost from SATSTAT", beam);
+      end
     end
   end
 

@@ -105,6 +105,7 @@ module rbs_top (
   logic [3:0][9:0]        out_q;
   logic [3:0]             out_valid;
   logic [3:0]             out_sof;
+  logic [3:0]             out_saturated;
 
   logic [3:0][15:0]       lane_out_i;
   logic [3:0][15:0]       lane_out_q;
@@ -410,7 +411,8 @@ module rbs_top (
       .out_i          (out_i[b]),
       .out_q          (out_q[b]),
       .out_valid      (out_valid[b]),
-      .out_sof        (out_sof[b])
+      .out_sof        (out_sof[b]),
+      .out_saturated  (out_saturated[b])
     );
   end
 
@@ -548,7 +550,8 @@ module rbs_top (
     .commit_page        (commit_page),
     .lane_joined        (lane_joined),
     .lane_sof_error     (lane_sof_error),
-    .frame_running      (read_valid)
+    .frame_running      (read_valid),
+    .beam_saturated     (out_saturated)
   );
 
   // ==========================================================================

@@ -59,13 +59,13 @@ follow in the next section.
 
 ## ECO 1: output saturation flag
 
-ECO 1 adds SATSTAT (0x0020), one sticky saturation bit per output beam, to
-the released top as a patch (`eco/saturation_flag.patch`) and a scripted
-stage on release 1.1's routed database (`doc/eco.rst`). The lane is
-untouched. Its own sign-off configuration, `signoff/rbs_top_eco1.toml`,
-holds the start's outline, pins, pin order, placement and clock tree
-(`[frozen]`) and states the ECO's goals. The figures are from run T, the
-release 1.2 build (`runs/release.rst`, section 2).
+ECO 1 added SATSTAT (0x0020), one sticky saturation bit per output beam, to
+release 1.1's routed top as a patch and a scripted stage, and was released
+as 1.2 (`doc/eco.rst`). From release 2.0 on, SATSTAT is part of the RTL,
+bench and cases, and the ECO's patch, stage, sign-off configuration and
+make targets have left the head. Release 1.2 builds from its own commit,
+e8e02f9, with `make signoff`. Its figures are from run T, the release 1.2
+build (`runs/release.rst`, section 2).
 
 | Target | Goal | Measured (run T) |
 |---|---|---|
@@ -80,17 +80,13 @@ release 1.2 build (`runs/release.rst`, section 2).
 
 Slack per clock is the worst over the register endpoints of that clock in
 the modes `func` and `mbist`. The worst setup path is beam 2's new clamp
-flag. The project's checks pass on the ECO's database too: scan shift
-through all 20 chains, with the 8 new flops in chains 16 and 17, BIST on
-the final netlist, the reset simulation of the patched RTL, flat timing
-(+0.184 ns setup, +0.051 ns hold) and the lane edges (within 3.7 ps). Its
-hand-off views are built by `make eco1-handoff` in `build/handoff_eco1`.
-Release 1.2's stage did not repeat to the digit from one checkout to
+flag. Release 1.2's stage did not repeat to the digit from one checkout to
 another (a development build gave +0.238 ns and 1,684 cells), because it
-took some start nets in the order of their memory handles. The stage now
+took some start nets in the order of their memory handles. Commit 1b79a7b
 takes them by name, and two clones gave equal databases that sign off at
-+0.180 ns setup with 1,682 cells added (run U, `runs/rbs_top_eco1.rst`,
-section 8); release 1.2 stays run T's build.
++0.180 ns setup with 1,682 cells added (run U, the ECO stage alone from run
+T's release top, `runs/rbs_top_eco1.rst`, section 8). Release 1.2 stays
+run T's build.
 
 ## Build and test
 
@@ -110,10 +106,7 @@ make handoff    # hand-off views of both levels in build/handoff
 builds both levels to GDS and the hand-off views, runs `signoff` on each
 level plainly and with `--release`, and then the project's own checks:
 `make model-test reset-sim macro-reset scan-sim bist-sim flat-timing
-edge-views current-density power-report`. It then builds ECO 1 on the top
-(`make eco1-final`), judges it with its own configuration, builds its
-hand-off views (`make eco1-handoff`) and runs its checks (`make
-eco1-checks`). The power tables go to
+edge-views current-density power-report`. The power tables go to
 `build/power_report/tables`, and `make power-publish POWER_RUN='run S,
 commit 238b59c'` renews `doc/power` from them. Release 1.1's part took
 1 h 35 min on 15 cores in run S; the whole target took 2 h 40 min on 12
@@ -146,6 +139,5 @@ The run-by-run record of the top's closure, runs P to S included, is in
 | `flow/` | flow settings and Tcl hooks per level, driven by make |
 | `scripts/` | floorplan and scan check of a placed database |
 | `signoff/` | sign-off configurations and the locked limits |
-| `eco/` | functional ECO patches on the released top |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes, power, ECOs |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, power, ECO record |
 | `runs/` | run table, run and release records, layout pictures |
