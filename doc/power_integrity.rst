@@ -163,6 +163,57 @@ bank 1 40.2 pJ. Each bank draws about 2.7 pJ a cycle above that, on its
 clock and other input pins. The BIST enables (``A_BIST_MEN``,
 ``B_BIST_MEN``) stay low at both levels.
 
+3.3 Clock tree budget
+---------------------
+
+Release 1.2's trees are built of ``sg13g2_buf_16`` throughout, because the
+tree builder takes the largest buffer when it is given none. Clock-pin slew
+is about 50 ps at the typical corner against the limit of 150 ps, so every
+stage drives a fraction of its rated load. The Liberty figures of the
+buffers at the typical corner that set the budget are given in the
+following table. Energy is internal energy per clock cycle (a rising and
+a falling output edge) at 0.1 ns input slew, and the load is the one at
+which the output edge takes about 105 ps.
+
+============== ========== ============= =================== ===========
+Cell           Input (fF) Energy (pJ)   Power at 117.5 MHz  Load (fF)
+============== ========== ============= =================== ===========
+sg13g2_buf_16  17.0       0.154         18.1 uW             374
+sg13g2_buf_8   8.6        0.078         9.1 uW              187
+sg13g2_buf_4   3.7        0.038         4.5 uW              94
+sg13g2_buf_2   2.6        0.020         2.4 uW              47
+============== ========== ============= =================== ===========
+
+A leaf drives at most 8 register clock pins within 60 um, about 25 fF of
+pins and 25 fF of wire, which a ``sg13g2_buf_4`` drives in about 60 ps. A
+trunk buffer drives up to 200 um of wire and two to four buffer inputs,
+which a ``sg13g2_buf_8`` drives in about 60 ps and a ``sg13g2_buf_4`` in
+about 100 ps. The budget was computed from run T's power of each clock
+instance, before the trees were rebuilt: internal power scaled by the
+energy ratio of the new cell, and each net's switching power reduced by the
+input capacitance that its loads lose. Leaves and dummy loads go to
+``sg13g2_buf_4``, and root, balance, trunk and the lane's clock-pin buffer
+to ``sg13g2_buf_8``. The SRAM clock buffers stay at ``sg13g2_buf_8``.
+
+========================= ============= ============= ============= =============
+Part (mW, run T)          Lane before   Lane budget   Top before    Top budget
+========================= ============= ============= ============= =============
+Leaves                    5.47          1.88          6.04          2.41
+Trunk                     3.27          2.20          8.77          5.68
+Root and balance          0.70          0.38          1.27          0.72
+Dummy loads               0.68          0.17          0.44          0.11
+Other                     0.10          0.09          0.40          0.23
+Tree                      10.22         4.73          16.92         9.14
+========================= ============= ============= ============= =============
+
+Sizing alone thus cuts 5.49 mW a lane and 7.78 mW at the top, 29.7 mW in
+all, which would bring release 1.2's 245.0 mW to 215.3 mW. The rest of the
+cut comes from the count. The builder places a trunk buffer every 100 um,
+which gave the lane's register tree a depth of 8 to 9 buffers. At 200 um
+between trunk buffers the depth falls to 5 to 6 and the trunk loses about a
+third of its buffers. The goals are therefore 215 mW for the block and
+35.0 mW for each lane, where the budget leaves 34.56 mW.
+
 4 Static IR drop
 ================
 

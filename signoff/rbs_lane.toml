@@ -106,3 +106,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and the four chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The lane's share of the block's 215 mW. Release 1.2's lane drew 40.05 mW,
+# 10.22 mW of it in its clock tree, which sized to its loads is budgeted at
+# 4.73 mW (power integrity notes, section 3.3). That leaves 34.56 mW, and
+# the goal allows 0.44 mW more.
+[[goal]]
+figure = "power_mw"
+max = 35.0

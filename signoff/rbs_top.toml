@@ -152,3 +152,15 @@ scheme = "other"
 from = ["u_map.u_memory.u_macro"]
 to = ["u_map.u_march.read_data"]
 reason = "the macro model times port A read data from A_CLK on hclk, but in BIST it is launched by A_BIST_CLK on core_clk, so the BIST engine reads it in its own domain"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Peak-workload power of the block with its four lanes. Release 1.2 drew
+# 245.0 mW, 57.8 mW of it in clock trees built of sg13g2_buf_16 throughout.
+# Sizing the trees to their loads is budgeted to cut 29.7 mW, and halving
+# the trunk's depth cuts more (power integrity notes, section 3.3).
+[[goal]]
+figure = "power_mw"
+max = 215.0

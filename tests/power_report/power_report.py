@@ -552,6 +552,82 @@ def main():
     write(args.out, "power_macros.rst", "Power of each SRAM", runs, body)
 
     # ------------------------------------------------------------------------
+    # Clock trees by part and by cell
+    # ------------------------------------------------------------------------
+
+    # Parts by the names that the tree builder and the flow's clock scripts
+    # give their cells. Order matters: the first match wins.
+    tree_parts = [
+        ("lane clock-pin buffer", r"^clkbuf_pin_"),
+        ("root and balance buffers", r"^(delaybuf_|clkbuf_regs_|clkbuf_0_)"),
+        ("SRAM clock buffers", r"^clkbuf_macro_"),
+        ("gate buffers", r"^clkbuf_gate_"),
+        ("sink and split buffers", r"^clkbuf_(sink|split)"),
+        ("leaves", r"^clkbuf_leaf_"),
+        ("trunk", r"^clkbuf_"),
+        ("dummy loads", r"^clkload"),
+        ("clock gates", None),
+        ("other", r""),
+    ]
+
+    def tree_part(instance, cell):
+        for label, pattern in tree_parts:
+            if pattern is None:
+                if "lgcp" in cell:
+                    return label
+            elif re.search(pattern, instance):
+                return label
+        raise ReportError("no tree part for %s" % instance)
+
+    def tree_power(level):
+        parts = {}
+        cells = {}
+        for instance, cell, group, (internal, switching, leakage, total) in level["instances"]:
+            if group != "clock":
+                continue
+            part = tree_part(instance, cell)
+            entry = parts.setdefault(part, {"count": 0, "internal": 0.0, "total": 0.0, "cells": {}})
+            entry["count"] += 1
+            entry["internal"] += internal * 1e3
+            entry["total"] += total * 1e3
+            entry["cells"][cell] = entry["cells"].get(cell, 0) + 1
+            entry = cells.setdefault(cell, {"count": 0, "internal": 0.0, "total": 0.0})
+            entry["count"] += 1
+            entry["internal"] += internal * 1e3
+            entry["total"] += total * 1e3
+        if not parts:
+            raise ReportError("%s: no instance in the clock group" % level["folder"])
+        return parts, cells
+
+    def short_cell(cell):
+        return cell.replace("sg13g2_", "")
+
+    rows = []
+    cell_rows = []
+    for name in ("lane", "top"):
+        parts, cells = tree_power(levels[name])
+        for label, _ in tree_parts:
+            if label not in parts:
+                continue
+            entry = parts[label]
+            mix = ", ".join("%d %s" % (count, short_cell(cell))
+                            for cell, count in sorted(entry["cells"].items(), key=lambda item: -item[1]))
+            rows.append([name, label, entry["count"], mix, fmt(entry["internal"], 3),
+                         fmt(entry["total"], 3)])
+        rows.append([name, "tree", sum(entry["count"] for entry in parts.values()), "",
+                     fmt(sum(entry["internal"] for entry in parts.values()), 3),
+                     fmt(sum(entry["total"] for entry in parts.values()), 3)])
+        for cell in sorted(cells, key=lambda cell: -cells[cell]["total"]):
+            entry = cells[cell]
+            cell_rows.append([name, cell, entry["count"], fmt(entry["internal"], 3),
+                              fmt(entry["total"], 3), fmt(entry["total"] / entry["count"] * 1e3, 1)])
+    body = table(["Level (%s)" % corner_mode, "Part", "Cells", "Cell types", "Internal (mW)", "Total (mW)"], rows)
+    write(args.out, "clock_tree.rst", "Clock tree power by part", runs, body)
+    body = table(["Level (%s)" % corner_mode, "Cell", "Count", "Internal (mW)", "Total (mW)", "Per cell (uW)"],
+                 cell_rows)
+    write(args.out, "clock_cells.rst", "Clock tree power by cell type", runs, body)
+
+    # ------------------------------------------------------------------------
     # Static IR drop
     # ------------------------------------------------------------------------
 
