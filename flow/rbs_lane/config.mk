@@ -117,9 +117,14 @@ export SKIP_REPORT_METRICS    = 1
 
 # Liberty's fanout limit of 8 binds the tree too. The macros' clock pins are
 # taken off the tree while it is built and hung on it by hand afterwards.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+# The builder's default is sg13g2_buf_16 throughout, which drives a 60 um
+# cluster of 8 registers at a quarter of its rated load. A buf_4 drives the
+# same cluster in about 60 ps at the typical corner for a quarter of the
+# internal energy, and 200 um between trunk buffers keeps the trunk's edges
+# near 100 ps while halving its depth.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL            = $(LANE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
 export CLOCK_REPORT_TCL       = $(LANE_FLOW)/clock_report.tcl
@@ -127,7 +132,7 @@ export MACRO_CLOCK_TARGET     = 0.30
 export MACRO_CLOCK_WINDOW     = 0.0 0.6
 # The clock pin drives one buffer beside it (cts_post.tcl), of the tree's
 # own root size.
-export LANE_CLOCK_PIN_BUFFER  = sg13g2_buf_16
+export LANE_CLOCK_PIN_BUFFER  = sg13g2_buf_8
 
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once
 # the constraints have been read again. The hold margin covers the step from
