@@ -147,24 +147,31 @@ export ENABLE_DPO = 0
 # between 0 and 0.6 ns ahead of its read registers.
 # The tree is built without its non-default rules, because global routing
 # dropped them one net at a time and restarted its rounds after each.
-export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-                              -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none
-export PRE_CTS_TCL          = $(TOP_FLOW)/cts_pre.tcl
-export POST_CTS_TCL         = $(TOP_FLOW)/cts_post.tcl
+# Buffers are sized as in the lane's tree (flow/rbs_lane/config.mk).
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+                                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none \
+                                  -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
+export PRE_CTS_TCL              = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL             = $(TOP_FLOW)/cts_post.tcl
 # A clock gate whose tree lies farther than the tree's buffer distance
 # drives it through this buffer (cts_post.tcl).
-export TOP_GATE_BUFFER          = sg13g2_buf_16
+export TOP_GATE_BUFFER          = sg13g2_buf_8
 export TOP_GATE_BUFFER_DISTANCE = 100
-export MACRO_CLOCK_TARGET   = 0.30
-export MACRO_CLOCK_WINDOW   = 0.0 0.6
+export MACRO_CLOCK_TARGET       = 0.30
+export TOP_MACRO_CLOCK_BUFFER   = sg13g2_buf_8
+export MACRO_CLOCK_WINDOW       = 0.0 0.6
 
 # Sinks slower than this at the slow corner get a buffer of their own, so
 # that every clock pin stays within 150 ps at the typical corner.
-export CLOCK_SINK_SLEW      = 0.15
+export CLOCK_SINK_SLEW          = 0.15
+export TOP_SINK_BUFFER          = sg13g2_buf_4
+# A net over the fanout limit is split with a buffer per group of 8, which
+# may then drive a trunk branch.
+export TOP_SPLIT_BUFFER         = sg13g2_buf_8
 
 # A register this far (um, Manhattan) from its clock driver gets a buffer by
 # its group too, since the estimate undercounts such long leaves.
-export CLOCK_SINK_REACH     = 300
+export CLOCK_SINK_REACH         = 300
 
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL once
 # the constraints have been read again. The hold margin covers the step from

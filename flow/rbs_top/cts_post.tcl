@@ -151,6 +151,140 @@ proc net_loads {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew at the sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs some registers and the lanes' clock pins on branch
+# nets that run for hundreds of um, where their edges come out slower than
+# the sign-off limit of 150 ps at the typical corner. Sinks over
+# CLOCK_SINK_SLEW at the slow corner get a buffer of their own, one per
+# group of sinks that lie within 100 um of each other.
+#
+# The estimate alone missed one such leaf in run K: the configuration's held
+# clock got an H-tree whose last buffers stand at the tree's branch points,
+# up to 764 um from their registers. The estimate gave that leaf under
+# 150 ps at the slow corner; routed and extracted it was 196.6 ps at the
+# typical one, with 0.227 pF of wire where its Steiner estimate counted
+# about 0.13. So a register whose clock driver lies more than
+# CLOCK_SINK_REACH um away (Manhattan) gets a buffer by its group as well,
+# whatever the estimate says.
+estimate_parasitics -placement
+set slew_limit $::env(CLOCK_SINK_SLEW)
+set reach      $::env(CLOCK_SINK_REACH)
+set slow_sinks [dict create]
+set register_pins [all_registers -clock_pins]
+set sink_pins [concat $register_pins \
+  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]]
+set register_names [dict create]
+foreach pin $register_pins {
+  dict set register_names [get_full_name $pin] 1
+}
+set far_count 0
+foreach pin $sink_pins {
+  # The SRAM clock pins are still off the tree here.
+  if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set slow [expr {[get_property $pin slew_max] > $slew_limit}]
+  set far 0
+  if {!$slow && [dict exists $register_names [get_full_name $pin]]} {
+    set source [net_driver [sta::sta_to_db_net $net]]
+    if {$source ne ""} {
+      lassign [lrange [$source getAvgXY] 1 2] dx dy
+      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+      set far [expr {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] > $reach}]
+      incr far_count $far
+    }
+  }
+  if {$slow || $far} {
+    dict lappend slow_sinks [get_full_name $net] $pin
+  }
+}
+utl::info FLW 955 "$far_count register clock pins lie over $reach um from their clock driver."
+
+set added 0
+dict for {net_name pins} $slow_sinks {
+  set groups {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {abs($gx - $x) + abs($gy - $y) < 100.0} {
+        lappend members $pin
+        set count [llength $members]
+        lset groups $i [list [expr {$gx + ($x - $gx) / $count}] [expr {$gy + ($y - $gy) / $count}] $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    lassign $group x y members
+    insert_buffer -buffer_cell $::env(TOP_SINK_BUFFER) -load_pins $members -location [list $x $y] \
+      -buffer_name clkbuf_sink -net_name clknet_sink
+    incr added
+  }
+}
+utl::info FLW 954 "[dict size $slow_sinks] clock nets had slow or far sinks; $added sink buffers added."
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too. In run K the tree
+# builder gave jtag_tck's root 16 loads, the fourth-level buffers of its
+# H-tree. A clock net with more than 8 loads gets a buffer level of its own:
+# its loads are split along the longer side of their box into equal groups
+# of at most 8, each with a buffer at its centre, so that every branch gets
+# the same extra stage.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= 8} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set groups [expr {($count + 7) / 8}]
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [expr {$g * $count / $groups}]
+    set last  [expr {($g + 1) * $count / $groups - 1}]
+    set members [lrange $loads $first $last]
+    set x [mean [lmap load $members {lindex $load 0}]]
+    set y [mean [lmap load $members {lindex $load 1}]]
+    insert_buffer -buffer_cell $::env(TOP_SPLIT_BUFFER) -load_pins [lmap load $members {lindex $load 2}] \
+      -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
+  }
+  utl::info FLW 956 [format "%s had %d loads; split into %d groups." [$net getName] $count $groups]
+  incr split
+}
+utl::info FLW 957 "$split clock nets had more than 8 loads."
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -160,14 +294,17 @@ proc net_loads {net} {
 # to MACRO_CLOCK_TARGET ns ahead of the mean of the SRAM's read registers,
 # among nets with room for one more load under the fanout limit of 8. A near
 # net is preferred, at 1 ps per um. The measured arrival must fall 0.1 ns
-# inside the window.
+# inside the window. This step comes after the sink buffers and the fanout
+# splits, which in the first build with sized buffers put 0.2 ns into the
+# clock of three banks after they had been hung, and left them behind their
+# read registers.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set root   [[$block findBTerm core_clk] getNet]
 set tree   [tree_nets $root]
 set target $::env(MACRO_CLOCK_TARGET)
 lassign $::env(MACRO_CLOCK_WINDOW) window_min window_max
-set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set driver_master [[ord::get_db] findMaster $::env(TOP_MACRO_CLOCK_BUFFER)]
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo          [expr {round($::env(MACRO_HALO) * $dbu)}]
 
@@ -243,139 +380,6 @@ dict for {macro_name pins} $by_macro {
 }
 
 # ----------------------------------------------------------------------------
-# Clock slew at the sinks
-# ----------------------------------------------------------------------------
-
-# The tree builder hangs some registers and the lanes' clock pins on branch
-# nets that run for hundreds of um, where their edges come out slower than
-# the sign-off limit of 150 ps at the typical corner. Sinks over
-# CLOCK_SINK_SLEW at the slow corner get a buffer of their own, one per
-# group of sinks that lie within 100 um of each other.
-#
-# The estimate alone missed one such leaf in run K: the configuration's held
-# clock got an H-tree whose last buffers stand at the tree's branch points,
-# up to 764 um from their registers. The estimate gave that leaf under
-# 150 ps at the slow corner; routed and extracted it was 196.6 ps at the
-# typical one, with 0.227 pF of wire where its Steiner estimate counted
-# about 0.13. So a register whose clock driver lies more than
-# CLOCK_SINK_REACH um away (Manhattan) gets a buffer by its group as well,
-# whatever the estimate says.
-estimate_parasitics -placement
-set slew_limit $::env(CLOCK_SINK_SLEW)
-set reach      $::env(CLOCK_SINK_REACH)
-set slow_sinks [dict create]
-set register_pins [all_registers -clock_pins]
-set sink_pins [concat $register_pins \
-  [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]]
-set register_names [dict create]
-foreach pin $register_pins {
-  dict set register_names [get_full_name $pin] 1
-}
-set far_count 0
-foreach pin $sink_pins {
-  set net [get_nets -of_objects $pin]
-  if {$net eq ""} {
-    continue
-  }
-  set slow [expr {[get_property $pin slew_max] > $slew_limit}]
-  set far 0
-  if {!$slow && [dict exists $register_names [get_full_name $pin]]} {
-    set source [net_driver [sta::sta_to_db_net $net]]
-    if {$source ne ""} {
-      lassign [lrange [$source getAvgXY] 1 2] dx dy
-      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
-      set far [expr {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] > $reach}]
-      incr far_count $far
-    }
-  }
-  if {$slow || $far} {
-    dict lappend slow_sinks [get_full_name $net] $pin
-  }
-}
-utl::info FLW 955 "$far_count register clock pins lie over $reach um from their clock driver."
-
-set added 0
-dict for {net_name pins} $slow_sinks {
-  set groups {}
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    set joined 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] gx gy members
-      if {abs($gx - $x) + abs($gy - $y) < 100.0} {
-        lappend members $pin
-        set count [llength $members]
-        lset groups $i [list [expr {$gx + ($x - $gx) / $count}] [expr {$gy + ($y - $gy) / $count}] $members]
-        set joined 1
-        break
-      }
-    }
-    if {!$joined} {
-      lappend groups [list $x $y [list $pin]]
-    }
-  }
-  foreach group $groups {
-    lassign $group x y members
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $members -location [list $x $y] \
-      -buffer_name clkbuf_sink -net_name clknet_sink
-    incr added
-  }
-}
-utl::info FLW 954 "[dict size $slow_sinks] clock nets had slow or far sinks; $added sink buffers added."
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Clock fanout
-# ----------------------------------------------------------------------------
-
-# Liberty's fanout limit of 8 holds on clock nets too. In run K the tree
-# builder gave jtag_tck's root 16 loads, the fourth-level buffers of its
-# H-tree. A clock net with more than 8 loads gets a buffer level of its own:
-# its loads are split along the longer side of their box into equal groups
-# of at most 8, each with a buffer at its centre, so that every branch gets
-# the same extra stage.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [lrange [$iterm getAvgXY] 1 2] x y
-      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    }
-  }
-  set count [llength $loads]
-  if {$count <= 8} {
-    continue
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set groups [expr {($count + 7) / 8}]
-  for {set g 0} {$g < $groups} {incr g} {
-    set first [expr {$g * $count / $groups}]
-    set last  [expr {($g + 1) * $count / $groups - 1}]
-    set members [lrange $loads $first $last]
-    set x [mean [lmap load $members {lindex $load 0}]]
-    set y [mean [lmap load $members {lindex $load 1}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $members {lindex $load 2}] \
-      -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
-  }
-  utl::info FLW 956 [format "%s had %d loads; split into %d groups." [$net getName] $count $groups]
-  incr split
-}
-utl::info FLW 957 "$split clock nets had more than 8 loads."
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
@@ -394,14 +398,23 @@ estimate_parasitics -placement
 # Clock report
 # ----------------------------------------------------------------------------
 
+set misses 0
 dict for {macro_name pins} $by_macro {
   set readers [read_register_clocks [$block findInst $macro_name]]
   set arrivals [lsort -real [lmap pin $readers {clock_arrival $pin}]]
   set arrival [clock_arrival [get_pins $macro_name/[lindex $pins 0]]]
   set early [expr {[mean $arrivals] - $arrival}]
-  puts [format "clock %-48s %7.3f ns, read registers %7.3f to %7.3f, %6.3f ns ahead" \
-    $macro_name $arrival [lindex $arrivals 0] [lindex $arrivals end] $early]
+  set verdict pass
+  if {$early < $window_min || $early > $window_max} {
+    set verdict fail
+    incr misses
+  }
+  puts [format "clock %-48s %7.3f ns, read registers %7.3f to %7.3f, %6.3f ns ahead, %s" \
+    $macro_name $arrival [lindex $arrivals 0] [lindex $arrivals end] $early $verdict]
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+if {$misses} {
+  utl::error FLW 967 "$misses SRAM clocks lie outside $window_min to $window_max ns ahead of their read registers."
+}

@@ -27,10 +27,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_weak_drivers.rpt
 estimate_parasitics -global_routing
 
+# Diodes are not counted as fanout, as in sign-off. The folded design's
+# first build with release 1.2's flow stopped here on one buffer with 8
+# gates and the diode that the third antenna round had added.
+source $::env(TOP_FLOW)/fanout.tcl
+
 proc grt_post_violations {} {
   set slew   [sta::max_slew_violation_count]
   set cap    [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+  set fanout [fanout_misses]
   return [list $slew $cap $fanout]
 }
 
