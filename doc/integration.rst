@@ -197,7 +197,7 @@ from a lane output to its first top cell, because the view gives an output's
 delay and slew into a lumped load (closure record, section 31). A chip that
 places these lanes should keep each lane output's first cell as near its
 pin, within 50 um, or its timing through the views will part from flat
-timing in the same way. The lane's clock pin drives one ``sg13g2_buf_16``
+timing in the same way. The lane's clock pin drives one ``sg13g2_buf_8``
 beside it, so its view carries the lane's whole clock wire in its latency. A
 chip that times the lanes through these views should refer its port budgets
 to the same registers as flat timing. The constraints' clock-arrival

@@ -505,7 +505,10 @@ logic groups exceed theirs, by 44.0 mW in the lanes and 24.6 mW at the top,
 for two reasons. The clock trees draw 57.8 mW (10.2 mW in each lane and
 16.9 mW at the top), mostly in ``sg13g2_buf_16`` buffers, and they switch in
 every cycle whatever the traffic. The estimate did not count them apart from
-the registers. Without its tree a lane's logic draws 20.8 mW, close to the
+the registers. From release 2.0 both trees are built of buffers sized to
+their loads (``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` root and trunk, trunk
+buffers 200 um apart), which the power integrity notes budget in section
+3.3, against a goal of 215 mW for the block. Without its tree a lane's logic draws 20.8 mW, close to the
 20 mW estimated for all of it. The block also holds more cells than planned.
 Run S places 116,009 standard cells and the 17 SRAMs, against the 86,000
 instances planned (four lanes of 18,000 and 14,000 in the top). Each lane

@@ -86,6 +86,13 @@ lane_signoff_T  e8e02f9 rbs_lane  sign-off     +0.189   0.000   +0.055   0     0
 top_route_T     e8e02f9 rbs_top   sign-off     +0.702   0.000   +0.055   0     0            425,301
 eco1_route_T    e8e02f9 rbs_top   sign-off     +0.184   0.000   +0.052   2     0            440,270
 eco1_route_U    1b79a7b rbs_top   sign-off     +0.180   0.000   +0.060   2     0            440,221
+lane_signoff_V0 bff4b0c rbs_lane  sign-off     +0.189   0.000   +0.055   0     0            380,472
+top_grt_V0      bff4b0c rbs_top   global route --       --      --       0     --           --
+top_route_V0    bff4b0c rbs_top   sign-off     +0.603   0.000   +0.007   0     0            418,107
+lane_route_Va   0b88982 rbs_lane  sign-off     +0.089   0.000   +0.069   0     --           --
+lane_route_Vb   6753600 rbs_lane  sign-off     +0.199   0.000   +0.056   0     --           --
+top_route_Vb    6753600 rbs_top   sign-off     +0.184   0.000   -0.206   0     --           --
+top_route_Vc    e3dec27 rbs_top   sign-off     +0.454   0.000   +0.040   0     --           --
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -139,3 +146,15 @@ made at commit 62a3a96 (closure record, sections 17 to 20).
 The ``top_eco_rel`` row is the repair stage's full reroute within the
 release build, which was not kept; its targeted form, tried on a copy of the
 same routed database, stopped in detailed routing and gave no figure.
+
+Run V0 is the folded design (bff4b0c) built with release 1.2's flow, the
+baseline for the clock tree work (``clock_power.rst``). Its top stopped at
+global route on a fanout that counted an antenna diode, and its
+``top_route_V0`` row is the top built again from global route with the
+diode left out of that count, as at e3dec27. Runs Va, Vb and Vc are builds
+of the sized clock trees from run T's placed lane and, for the top, from
+its own synthesis, judged by sign-off's power, slack, clocks and
+electrical checks alone, so their DRC figure is left blank. Run Va's and
+Vb's lane settings were made before their commits and equal them, and run
+Vb's top row is the top's first build with sized buffers, whose settings
+no commit holds. Hold in these rows is the worst over the corners.
