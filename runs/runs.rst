@@ -91,7 +91,7 @@ top_grt_V0      bff4b0c rbs_top   global route --       --      --       0     -
 top_route_V0    bff4b0c rbs_top   sign-off     +0.603   0.000   +0.007   0     0            418,107
 lane_route_Va   0b88982 rbs_lane  sign-off     +0.089   0.000   +0.069   0     --           --
 lane_route_Vb   6753600 rbs_lane  sign-off     +0.199   0.000   +0.056   0     --           --
-top_route_Vb    6753600 rbs_top   sign-off     +0.184   0.000   -0.206   0     --           --
+top_route_Vb    --      rbs_top   sign-off     +0.184   0.000   -0.206   0     --           --
 top_route_Vc    e3dec27 rbs_top   sign-off     +0.454   0.000   +0.040   0     --           --
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
