@@ -68,9 +68,12 @@ ci: model-test reset-sim macro-reset function lane-ci top-early-synth stitch-tes
 # top's runs, since beside them the release build's scan shift and BIST
 # simulations ran past their 300 s limit. SIGNOFF_RECORD=--record renews
 # runs/signoff.csv from the plain runs.
-# The top's release run starts TOP_RELEASE_DELAY seconds after its plain
-# run and so ends after it: its record check reads runs/signoff.csv when it
-# ends, and the plain run renews that file at its own end.
+# A release run's record check reads runs/signoff.csv when it ends, and the
+# plain run renews that file at its own end, so each release run must end
+# after its level's plain run. The lane's runs follow each other beside the
+# top's build. The top's release run starts TOP_RELEASE_DELAY seconds after
+# its plain run. In run V the lane's release run, started with its plain
+# run, ended first and read release 1.2's figures.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 TOP_RELEASE_DELAY ?= 600
@@ -79,11 +82,11 @@ TOP_RELEASE_DELAY ?= 600
 signoff:
 	-$(MAKE) lane-final lane-views
 	-mkdir -p $(SIGNOFF_LOGS); \
-	  $(SIGNOFF) run signoff/rbs_lane.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbs_lane \
-	    > $(SIGNOFF_LOGS)/rbs_lane.log 2>&1 & plain=$$!; \
-	  $(SIGNOFF) run signoff/rbs_lane.toml --release --out $(BUILD)/signoff/release/rbs_lane \
-	    > $(SIGNOFF_LOGS)/rbs_lane_release.log 2>&1 & release=$$!; \
-	  $(MAKE) top-final handoff; wait $$plain $$release; \
+	  ( $(SIGNOFF) run signoff/rbs_lane.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbs_lane \
+	    > $(SIGNOFF_LOGS)/rbs_lane.log 2>&1; \
+	    $(SIGNOFF) run signoff/rbs_lane.toml --release --out $(BUILD)/signoff/release/rbs_lane \
+	    > $(SIGNOFF_LOGS)/rbs_lane_release.log 2>&1 ) & lane=$$!; \
+	  $(MAKE) top-final handoff; wait $$lane; \
 	  cat $(SIGNOFF_LOGS)/rbs_lane.log $(SIGNOFF_LOGS)/rbs_lane_release.log
 	-$(SIGNOFF) run signoff/rbs_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbs_top \
 	    > $(SIGNOFF_LOGS)/rbs_top.log 2>&1 & plain=$$!; \
