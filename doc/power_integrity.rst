@@ -119,9 +119,9 @@ registers and other logic follow the power check's own grouping.
 
 .. include:: power/power_groups.rst
 
-The plan estimated the peak workload at about 185 mW (four lanes of 31 mW
-and a top of 60 mW, which sum to 184 mW). Run N gives 243.4 mW
-in the window. Plan and build are compared part by part in the following
+The table gives release 2.0 (run V). The plan estimated the peak workload
+at about 185 mW (four lanes of 31 mW and a top of 60 mW, which sum to
+184 mW). Release 1.1's run N gave 243.4 mW in the window. Plan and build are compared part by part in the following
 table (mW).
 
 =========================== ======== ======== ==========================================
@@ -213,6 +213,17 @@ which gave the lane's register tree a depth of 8 to 9 buffers. At 200 um
 between trunk buffers the depth falls to 5 to 6 and the trunk loses about a
 third of its buffers. The goals are therefore 215 mW for the block and
 35.0 mW for each lane, where the budget leaves 34.56 mW.
+
+The trees of release 2.0 are given by part in the following table, and
+by cell in the one after it. The block draws 212.66 mW, of which the trees
+take 26.83 mW against 57.52 mW in the baseline build of the folded design
+(clock tree run record, section 1). The lane's tree draws 4.42 mW and the
+top's 9.13 mW, against 4.73 and 9.14 mW budgeted for sizing alone. The
+lane's trunk lost 30 of its buffers at 200 um spacing, and the top's 84.
+
+.. include:: power/clock_tree.rst
+
+.. include:: power/clock_cells.rst
 
 4 Static IR drop
 ================

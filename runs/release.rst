@@ -615,3 +615,108 @@ the two sign-off runs of the top, at a load of 30 on 15 cores, and both ran
 past their 300 s limit, so they failed there. They were run again in the
 same clone once the sign-off runs had reached their DRC step, and passed.
 The make target now runs them after the sign-off runs.
+
+3 Release 2.0 (clock trees)
+===========================
+
+Release 2.0 is built from commit e3dec27 as run V: ECO 1 folded into the
+sources and both clock trees built of buffers sized to their loads
+(clock tree run record). ``make signoff SIGNOFF_RECORD=--record`` ran in a
+fresh clone whose build folder began empty, from 14:24:39 to 15:52:52
+(1 h 28 min, exit 0), on cores 0 to 11 (``taskset``) with 8 threads for
+each level's flow, while ``make ci`` ran on cores 12 to 14. Both levels'
+databases repeat runs Vb (lane) and Vc (top) in power, setup and hold to
+the last digit.
+
+3.1 Verdicts
+------------
+
+The verdict lines of the runs are given below.
+
+.. code-block:: text
+
+   rbs_lane, plain:      SIGNOFF PASS rbs_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   rbs_lane, --release:  SIGNOFF FAIL rbs_lane (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+   rbs_lane, --release:  SIGNOFF PASS rbs_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   rbs_top, plain:       SIGNOFF PASS rbs_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   rbs_top, --release:   SIGNOFF PASS rbs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The make started the lane's ``--release`` run together with its plain run,
+and it ended first, so its record check read release 1.2's figures
+(``fail power_mw: 34.233, recorded as 40.051``). It was run again by hand on
+the same build once the plain run had renewed ``runs/signoff.csv``, and
+passed. Commit 06e0d2a now runs the lane's two runs one after the other.
+
+3.2 Figures
+-----------
+
+The main figures of both levels are given in the following table, against
+release 1.2's.
+
+=============================== ===================== ===================== =====================
+Figure                          Lane, run V           Top, run V            Release 1.2 (run T)
+=============================== ===================== ===================== =====================
+Power, typical, func            34.233 mW             212.663 mW            40.051 / 245.0 mW
+Clock power                     4.424 mW              9.130 mW (own)        10.224 / 16.92 mW
+Setup, slow                     +0.199297 ns          +0.453496 ns          +0.189205 / +0.18363
+Hold, worst corner              +0.056298 ns          +0.040294 ns          +0.055325 / +0.051565
+Clock-pin slew, typical         65.6 ps               116.1 ps              50.3 / 54.7 ps
+Port register skew, slow        0.198 ns              0.330 ns              0.116 / 0.186 ns
+Static drop (worst rail)        0.084%                0.654%                0.104% / 0.906%
+Cell area                       364,036 um2           398,341 um2           380,472 / 425,301
+Die                             914,080 um2           8,086,400 um2         equal
+=============================== ===================== ===================== =====================
+
+Release 1.2's top figures are those of its ECO top, and its cell area that
+of release 1.1's top.
+
+3.3 Project checks
+------------------
+
+The project's checks on run V gave the results in the following table.
+
+========================== ======================================================
+Check                      Result
+========================== ======================================================
+Model tests                pass
+Reset simulation           pass on both levels, no unknown control output
+Macro reset                pass on both levels
+Scan shift                 pass, all 20 chains of the top (up to 687 flops) and
+                           the lane's 4
+BIST through the TAP       pass on all 17 macros, and a stuck bit shows as fail
+                           bit 8 alone
+Flat timing                pass in every mode: setup +0.454 ns at the slow
+                           corner, hold +0.041 ns at the fast corner
+Lane edges                 fail: 6 checks at the slow corner differ by 12.1 to
+                           16.7 ps, all on ``cfg_wdata[27]`` of lanes 0, 1 and 2
+                           (setup slack over 4 ns, hold over 2 ns)
+Current density            pass at 1.25 times peak: top worst 52.2% (Metal1 on
+                           VSS), lane worst 23.3%
+Power tables               written, and published to ``doc/power``
+========================== ======================================================
+
+The lane-edge miss is new. In release 1.2 every lane port agreed within
+4.0 ps. The lane's placement is release 1.2's, and its rebuilt tree changed
+its routing, but the cause on ``cfg_wdata[27]`` was not traced in this
+build.
+
+3.4 Pins and LEF
+----------------
+
+The lane's LEF and pin list equal release 1.2's byte for byte. The top's
+pin order and outline are equal, but the 22 pins of the ``out1`` group
+(``out1_i``, ``out1_q``, ``out1_valid``, ``out1_sof``) lie 21.12 um east
+of release 1.2's, at x = 2,224.80 to 2,244.96 um against 2,203.68 to
+2,223.84 um. The pin script gives each group a region exactly as wide as
+the group, centred under the channel east of its lane, and the IO placer
+put this group beside the region in both builds, on the west side in
+release 1.2 and on the east side in run V. The fix is to place every
+pin at a fixed position, release 1.2's, and build the top again. That was
+not done in this session, so release 2.0 is not released.
+
+3.5 Not run
+-----------
+
+The top's extra rule decks (over five hours in their own run) were not run
+on run V's GDS. The hand-off views were built (``build/handoff``) but their
+sums are not recorded here, since the release is not made.
