@@ -27,7 +27,11 @@ drops add, so the specification's limit of 2% at 1.25 times peak-workload
 power (1.6% at the workload's own power) is shared as 0.5% for the lane and
 1.1% for the top (Rebanding switch specification, section 7.2).
 
-Every figure below is from run N, commit 62a3a96, which ``make signoff``
+The generated tables below are from release 2.0's build, run V (commit
+e3dec27): 34.23 mW a lane and 212.66 mW for the block, a static drop of
+0.084% in the lane and 0.654% on VSS in the top (0.922% summed at 1.25
+times), and a worst current density of 52.2% of the LEF limit. The text
+between them still gives release 1.1's figures. Every such figure is from run N, commit 62a3a96, which ``make signoff``
 built from an empty build folder and judged in a fresh clone. The closing
 build is now run Q (top closure record, sections 31 to 36), whose
 datasheet was not regenerated here: its power is 40.05 mW a lane and
