@@ -93,6 +93,8 @@ lane_route_Va   0b88982 rbs_lane  sign-off     +0.089   0.000   +0.069   0     -
 lane_route_Vb   6753600 rbs_lane  sign-off     +0.199   0.000   +0.056   0     --           --
 top_route_Vb    --      rbs_top   sign-off     +0.184   0.000   -0.206   0     --           --
 top_route_Vc    e3dec27 rbs_top   sign-off     +0.454   0.000   +0.040   0     --           --
+lane_signoff_V  e3dec27 rbs_lane  sign-off     +0.199   0.000   +0.056   0     0            364,036
+top_route_V     e3dec27 rbs_top   sign-off     +0.454   0.000   +0.040   0     0            398,341
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -158,3 +160,6 @@ electrical checks alone, so their DRC figure is left blank. Run Va's and
 Vb's lane settings were made before their commits and equal them, and run
 Vb's top row is the top's first build with sized buffers, whose settings
 no commit holds. Hold in these rows is the worst over the corners.
+
+Run V is release 2.0's build: one ``make signoff`` at commit e3dec27 in a
+fresh clone whose build folder began empty (release record, section 3).
