@@ -53,8 +53,14 @@ set tm2_offset [expr {fmod($die_y1 - 150.0 + $tm2_pitch / 4.0 - $core_y0, $tm2_p
 
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 12.0 -spacings 2.0 \
-  -core_offsets 2.0
+# Wide TopMetal2 lines that run side by side for over 50 um need 5 um
+# between them (TM2.bR), so the rings on the north and south edges are 9 um
+# wide and 5 um apart, with each outer edge where it was at 12 um and the tap
+# stubs unchanged. pdngen checks the fit with the widest ring on every side
+# and finds 0.76 um too little, so it is let past the die, and pdn_post.tcl
+# holds every ring inside it.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {9.0 12.0} -spacings {5.0 2.0} \
+  -core_offsets {2.0 5.0 2.0 5.0} -allow_out_of_die
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 

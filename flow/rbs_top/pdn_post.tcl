@@ -22,6 +22,21 @@ proc net_boxes {net layer} {
 }
 
 # ----------------------------------------------------------------------------
+# Rings inside the die
+# ----------------------------------------------------------------------------
+
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getWireShapeType] eq "RING" && ([$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+          || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax])} {
+        utl::error FLW 977 "A $net_name ring on [[$box getTechLayer] getName] reaches past the die."
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # TopMetal1 straps across the lanes
 # ----------------------------------------------------------------------------
 
