@@ -40,7 +40,8 @@ LANE_place_INPUTS     = $(addprefix flow/rbs_lane/,scan_stitch.tcl pins.tcl plac
                         $(LANE_SETTINGS)Scan $(LANE_SETTINGS)Placement
 LANE_cts_INPUTS       = $(addprefix flow/rbs_lane/,cts_pre.tcl cts_post.tcl clock_report.tcl) \
                         constraints/rbs_lane.sdc "$(LANE_SETTINGS)Clock tree"
-LANE_grt_INPUTS       = flow/common/fastroute.tcl $(LANE_SETTINGS)Routing
+LANE_grt_INPUTS       = flow/common/fastroute.tcl flow/common/diodes.tcl flow/rbs_lane/antenna_diodes.tcl flow/rbs_lane/grt_post.tcl \
+                        $(LANE_SETTINGS)Routing
 LANE_route_INPUTS     = $(LANE_SETTINGS)Routing
 LANE_views_INPUTS     = flow/rbs_lane/views.tcl flow/common/abstract.tcl constraints/rbs_lane.sdc
 

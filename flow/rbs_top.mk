@@ -68,10 +68,10 @@ TOP_place_INPUTS     = $(addprefix flow/rbs_top/,scan_stitch.tcl pins.tcl pin_or
                        $(TOP_SETTINGS)Scan "$(TOP_SETTINGS)Pins and placement"
 TOP_cts_INPUTS       = $(addprefix flow/rbs_top/,cts_pre.tcl cts_post.tcl) constraints/rbs_top.sdc \
                        "$(TOP_SETTINGS)Clock tree"
-TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/fanout.tcl flow/rbs_top/antenna_diodes.tcl flow/rbs_top/grt_post.tcl flow/rbs_top/grt_gate.tcl flow/rbs_top/rail_spread.tcl flow/rbs_top/lane_outputs.tcl flow/rbs_top/weak_drivers.tcl \
+TOP_grt_INPUTS       = flow/rbs_top/fastroute.tcl flow/rbs_top/fanout.tcl flow/rbs_top/diode_targets.tcl flow/common/diodes.tcl flow/rbs_top/grt_post.tcl flow/rbs_top/grt_gate.tcl flow/rbs_top/rail_spread.tcl flow/rbs_top/lane_outputs.tcl flow/rbs_top/weak_drivers.tcl \
                        $(TOP_SETTINGS)Routing
 TOP_route_INPUTS     = $(TOP_SETTINGS)Routing
-TOP_eco_INPUTS       = flow/rbs_top/eco.tcl flow/rbs_top/fanout.tcl
+TOP_eco_INPUTS       = flow/rbs_top/eco.tcl flow/rbs_top/fanout.tcl flow/rbs_top/diode_targets.tcl flow/common/diodes.tcl
 
 $(TOP_STAMPS)/%.hash: top-stamp-force
 	+@flow/common/stamp.sh $@ $(TOP_$*_INPUTS)

@@ -151,6 +151,9 @@ export HOLD_SLACK_MARGIN      = 0.10
 # still came to 66 fF, so repair works to 70% of the 64 fF limit of A_DOUT.
 export CAP_MARGIN = 30
 
+export PRE_GLOBAL_ROUTE_TCL  = $(LANE_FLOW)/antenna_diodes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/grt_post.tcl
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -184,7 +184,6 @@ export HOLD_SLACK_MARGIN      = 0.10
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/antenna_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

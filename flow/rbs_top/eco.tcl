@@ -73,6 +73,11 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
+# Pins whose nets the repair split get their diodes again
+source $::env(TOP_FLOW)/diode_targets.tcl
+set diodes [diode_fill $block [top_diode_targets $block]]
+utl::info FLW 976 "$diodes antenna diodes are added on nets that the repair split."
+
 # Only new and resized cells move in legalization
 set held {}
 foreach inst [$block getInsts] {

@@ -75,6 +75,14 @@ foreach move $moves {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_rail_spread.rpt
 
+# Antenna diodes go in once the repairs that buffer nets are done, since a
+# buffer put in front of a pin leaves that pin's diode on the driver's side.
+source $::env(TOP_FLOW)/diode_targets.tcl
+global_route -start_incremental
+set count [top_diodes_place $block]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
+utl::info FLW 975 "$count antenna diodes are placed beside the top gates of lane outputs, input ports and SRAM pins."
+
 # The new nets may break the antenna rule like any other, and the diodes
 # that its repair adds are loads: on the first build with lane output
 # buffers (lane_outputs.tcl), two diodes on the net of a long-wire buffer
@@ -154,11 +162,12 @@ if {[llength $late_outputs]} {
       -buffer_name lane_out_late_$count -net_name lane_out_late_net_$count
     incr count
   }
+  set diodes [diode_fill $block [top_diode_targets $block]]
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_lane_outputs.rpt
   estimate_parasitics -global_routing
-  utl::info FLW 984 "$count lane outputs whose load moved beyond $::lane_outputs_reach um get a buffer at the pin."
+  utl::info FLW 984 "$count lane outputs whose load moved beyond $::lane_outputs_reach um get a buffer at the pin, and $diodes diodes."
 }
 lane_outputs_check $block
 
