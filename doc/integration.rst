@@ -286,7 +286,21 @@ the block. Signals reach the pins on Metal4 from outside the outline. The
 chip's supply ring meets the block only at the ten tap stubs of section 3.
 The block's own ring on TopMetal1 and TopMetal2 lies in the margin between
 core and die edge, from 2.24 um inside the edge, so chip metal that runs
-along the edge on those layers must keep the kit's spacing to it.
+along the edge on those layers must keep the kit's spacing to it. Its
+TopMetal1 rings on the west and east edges are 12 um wide and 2 um apart,
+and its TopMetal2 rings on the north and south edges are 9 um wide and
+5 um apart. A wide TopMetal2 line of the chip beside the block must keep
+5 um from the ring (TM2.bR).
+
+2.4 Antennas
+------------
+
+The block's LEF carries no antenna areas for the metal and gates behind its
+pins. Every input port but the three clock inputs (``core_clk``, ``hclk``
+and ``jtag_tck``) has an antenna diode beside its pin inside the block, so
+chip metal on an input is drained wherever the chip routes it. An output
+port's driver reaches the pin only through the block's own metal, so each
+chip gate that an output drives needs a diode beside it.
 
 3 Supply
 ========
@@ -368,20 +382,20 @@ clocked 0.14 to 0.44 ns ahead of their read registers at the slow corner,
 and the slot map's read port 0.08 to 0.27 ns ahead of its own.
 
 Release 2.0 rebuilt both clock trees of smaller buffers, which changes
-these figures, and release 2.1 builds them again with the mended RTL. Its
-build, run W, gives the following figures from the port skew items of the
+these figures, and releases 2.1 and 2.2 build them again. Release 2.2's
+build, run X, gives the following figures from the port skew items of the
 top's sign-off: the mean clock arrival at each clock's port registers and
-their skew. Inside each lane the tree then adds 1.91, 1.18 and 0.78 ns at
+their skew. Inside each lane the tree then adds 1.90, 1.18 and 0.78 ns at
 the slow, typical and fast corners, with a port register skew of 0.18,
-0.13 and 0.10 ns.
+0.12 and 0.10 ns.
 
 =============== =========== ======================== ==========================
 Port            Frequency   Mean arrival,            Port register skew,
                             slow / typical / fast    slow / typical / fast
 =============== =========== ======================== ==========================
-``core_clk``    117.5 MHz   4.25 / 2.64 / 1.75 ns    0.31 / 0.18 / 0.11 ns
-``hclk``        50 MHz      0.98 / 0.60 / 0.39 ns    0.12 / 0.08 / 0.05 ns
-``jtag_tck``    25 MHz      0.93 / 0.57 / 0.38 ns    0.01 / 0.01 / 0.01 ns
+``core_clk``    117.5 MHz   4.35 / 2.70 / 1.79 ns    0.27 / 0.17 / 0.11 ns
+``hclk``        50 MHz      1.09 / 0.67 / 0.42 ns    0.14 / 0.09 / 0.06 ns
+``jtag_tck``    25 MHz      0.98 / 0.61 / 0.41 ns    0.02 / 0.01 / 0.00 ns
 =============== =========== ======================== ==========================
 
 4.2 Asynchronous relations

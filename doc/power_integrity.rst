@@ -15,7 +15,10 @@ core ring: three on the north edge on TopMetal1 and one each on the west and
 east edges on TopMetal2, 150 um below the north corners. The top carries
 power on TopMetal1 (vertical, 20 um straps at 100 um per net) and TopMetal2
 (horizontal, 10 um straps at 50 um per net), with Metal1 rails for its own
-rows and Metal5 straps across the SRAMs' Metal4 supply pins. The four lanes
+rows and Metal5 straps across the SRAMs' Metal4 supply pins. The straps end
+on a core ring, TopMetal1 on the west and east edges (12 um per net, 2 um
+apart) and TopMetal2 on the north and south edges (9 um per net, 5 um
+apart, as TM2.bR asks of wide lines side by side). The four lanes
 (``rbs_lane``) have their own grid on Metal1, Metal5 and TopMetal1. It
 consists of Metal1 rails, Metal5 straps across the lane SRAMs' Metal4 supply
 pins, and 4 um TopMetal1 pin straps, 11 for VDD and 10 for VSS, on which
@@ -63,11 +66,11 @@ drops add, so the specification's limit of 2% at 1.25 times peak-workload
 power (1.6% at the workload's own power) is shared as 0.5% for the lane and
 1.1% for the top (Rebanding switch specification, section 7.2).
 
-The generated tables below are from release 2.1's build, run W (commit
-51db10c): 34.30 mW a lane and 212.97 mW for the block, a static drop of
-0.104% in the lane and 0.770% on VSS in the top (1.091% summed at 1.25
-times), and a worst current density of 42.6% of the LEF limit (the top's
-Metal5 on VSS). The text between them still gives release 1.1's figures. Every such figure is from run N, commit 62a3a96, which ``make signoff``
+The generated tables below are from release 2.2's build, run X (commit
+3af5d59): 34.31 mW a lane and 213.12 mW for the block, a static drop of
+0.105% in the lane and 0.696% on VSS in the top (1.001% summed at 1.25
+times), and a worst current density of 50.2% of the LEF limit (the top's
+VSS tap in the middle of the north edge). The text between them still gives release 1.1's figures. Every such figure is from run N, commit 62a3a96, which ``make signoff``
 built from an empty build folder and judged in a fresh clone. The closing
 build is now run Q (top closure record, sections 31 to 36), whose
 datasheet was not regenerated here: its power is 40.05 mW a lane and
@@ -159,7 +162,7 @@ registers and other logic follow the power check's own grouping.
 
 .. include:: power/power_groups.rst
 
-The table gives release 2.1 (run W). The plan estimated the peak workload
+The table gives release 2.2 (run X). The plan estimated the peak workload
 at about 185 mW (four lanes of 31 mW and a top of 60 mW, which sum to
 184 mW). Release 1.1's run N gave 243.4 mW in the window. Plan and build are compared part by part in the following
 table (mW).

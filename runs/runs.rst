@@ -100,6 +100,10 @@ top_cts_W1      0d87caf rbs_top   clock tree   +0.090   --      +0.010   --    -
 top_grt_W2      9e566bb rbs_top   global route --       --      --       --    --           --
 lane_signoff_W  51db10c rbs_lane  sign-off     +0.252   0.000   +0.054   0     0            363,372
 top_route_W     51db10c rbs_top   sign-off     +0.255   0.000   +0.055   0     0            402,858
+top_W_rebuild   26ab8b1 rbs_top   layout rules --       --      --       --    12 (rules)   --
+top_grt_X1      --      rbs_top   global route -0.257   --      +0.101   0     --           --
+lane_signoff_X  3af5d59 rbs_lane  sign-off     +0.129   0.000   +0.064   0     0            366,186
+top_route_X     3af5d59 rbs_top   sign-off     +0.059   0.000   +0.033   0     0            420,480
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -176,3 +180,12 @@ clone after each fix (release record, section 4). ``top_cts_W1`` stopped on
 an SRAM clock 0.044 ns behind its read registers (FLW-0967), and
 ``top_grt_W2`` on a lane output load 50.8 um from its pin (FLW-0964).
 Run W's lane equals run W-grid to the last digit.
+
+Run W-rebuild is commit 26ab8b1, whose flow and sources equal run W's,
+built again to GDS in a fresh clone. On its layout ``make layout-rules``
+found 10 gates over the strict antenna bar and 2 TM2.bR markers (antenna
+and ring record, sections 1 and 2). Run X1 put the top's antenna diodes in
+before global routing, with settings that no commit holds; its stage
+stopped at the timing gate on a clock net that went round lane 1. Run X is
+release 2.2's build: one ``make signoff`` at commit 3af5d59 in a fresh
+clone whose build folder began empty (release record, section 5).

@@ -13,55 +13,57 @@ standard cells in all (run S), where the plan estimated 86,000 instances.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-**Status: release 2.1 built, both levels SIGNOFF PASS, two project targets
-open.** Commit 51db10c, build run W: three faults of the top's RTL mended (a
-core access cut by a short core reset, a lost BIST start, a lane's frames
-out of order while three groups wait) and the lane's supply grid on Metal1,
-Metal5 and TopMetal1 alone. One `make signoff` in a fresh clone with an
-empty build folder, resumed twice in that clone after fixes to the top's
-clock and global-route stages, gave SIGNOFF PASS for both levels in the
-plain and in the `--release` run, and every project check passed but the
-lane-edge check. Peak-workload power is 212.97 mW against the goal of
-215 mW. Two targets carried from release 2.0 stand in `signoff/pending`:
-the top's `out1` pin group lies 21.12 um east of release 1.2's, so 22 pin
-shapes of its LEF differ (pin order and outline are equal), and the
-project's lane-edge check reads up to 13.2 ps on two lane inputs, against
-10 ps (`runs/release.rst`, section 4). Release 1.2 (commit e8e02f9, run T)
-remains the last release with release 1.2's pins; it has the three faults
-and the lane grid on Metal4 that release 2.1 mends. The top's extra rule
-decks were not run on run W's GDS.
+**Status: release 2.2 built, both levels SIGNOFF PASS, two project targets
+open.** Commit 3af5d59, build run X: antenna diodes beside every input pin
+of the lane and the top but the clocks, every SRAM signal input and every
+top gate of a lane output, and the top's TopMetal2 rings 5 um apart on the
+north and south edges. One `make signoff` in a fresh clone with an empty
+build folder gave SIGNOFF PASS for both levels in the plain and in the
+`--release` run, and `make layout-rules` (the strict antenna deck and the
+TopMetal2 space check, which sign-off's decks pass on this block) passed on
+both levels. Every other project check passed but the lane-edge check.
+Peak-workload power is 213.12 mW against the goal of 215 mW. The top's
+worst setup slack fell from run W's +0.255 ns to +0.059 ns, on a core reset
+recovery path, and its worst hold from +0.055 to +0.033 ns. Two targets
+carried from release 2.0 stand in `signoff/pending`: the top's `out1` pin
+group lies 21.12 um east of release 1.2's (the top's LEF equals that of run
+W's sources rebuilt, byte for byte), and the project's lane-edge check
+misses by up to 35.8 ps, against 10 ps (`runs/release.rst`, section 5).
+Release 1.2 (commit e8e02f9, run T) remains the last release with release
+1.2's pins. The top's extra rule decks were not run on run X's GDS.
 
 ## Targets and results
 
-The targets are the specification's, but for the lane-edge row, which is
-the project's own check. Every figure is from run W (commit 51db10c) and its
+The targets are the specification's, but for the lane-edge and layout-rule
+rows, which are the project's own checks. Every figure is from run X (commit 3af5d59) and its
 sign-off runs and project checks, and coverage and mutants from `make ci`
-at commit 2962fa8, whose RTL and benches equal 51db10c's.
+at the same commit.
 
-| Target | Specification | Measured (run W) |
+| Target | Specification | Measured (run X) |
 |---|---|---|
-| Core clock, lane | 8.51 ns | setup +0.252 ns, hold +0.054 ns, every mode and corner |
-| Core clock, top | 8.51 ns | setup +0.255 ns, hold +0.055 ns, every mode and corner |
-| Core clock, flat across the hierarchy | 8.51 ns | setup +0.255 ns (slow), hold +0.054 ns (fast), every mode |
-| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | missed: 10.3 to 13.2 ps on `cfg_wdata[6]` and `cfg_addr[8]` of lanes 0, 2 and 3 at the slow corner (6 checks), the rest within 10 ps |
+| Core clock, lane | 8.51 ns | setup +0.129 ns, hold +0.064 ns, every mode and corner |
+| Core clock, top | 8.51 ns | setup +0.059 ns, hold +0.033 ns, every mode and corner |
+| Core clock, flat across the hierarchy | 8.51 ns | setup +0.059 ns (slow), hold +0.033 ns (fast), every mode |
+| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | missed: up to 35.8 ps at the slow corner (14 checks) and 15.3 ps at the fast corner (4 checks), worst on `cfg_wdata[15]` of lanes 0 and 1, the rest within 10 ps |
 | Lane latency, port to port | at most 13 cycles | 8 cycles |
 | Latency spread over slots | 0 | 0 |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
-| Lane utilization | 53% | 53.04% placed, 55.4% routed |
+| Lane utilization | 53% | 53.04% placed, 55.7% routed |
 | Lane outline | about square, at most 915,000 um2 | 1,070 x 854.28 um, 914,080 um2 |
 | Top outline | about 2.5:1, at most 8,100,000 um2 | 4,480 x 1,805 um (2.48:1), 8,086,400 um2 |
 | Channels between lanes | at most 30 um | 30 um |
-| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.104%, top 0.770% (VSS; VDD 0.630%); 1.091% summed at 1.25 times, against 2% |
-| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 25.0%, top worst 42.6% |
+| Static IR drop per rail at peak workload | 0.5% lane, 1.1% top | lane 0.105%, top 0.696% (VSS; VDD 0.592%); 1.001% summed at 1.25 times, against 2% |
+| Supply current density at 1.25 times peak | under 70% of the LEF's DC limits | lane worst 25.1%, top worst 50.2% |
 | DRC, LVS, antennas | none | lane 0 (main and extra decks), clean, 0; top 0 on the main decks, clean, 0 |
-| Clock-pin slew at typical | at most 150 ps | lane 61.6 ps, top 108.8 ps |
+| Antenna ratio, counted from the metal that joins a diode or driver, and TM2.bR (the project's `layout-rules`) | none over the kit's limit of 200, or up to 220 standing | lane none; top none over 220 and 2 gates at 200.4 standing; TM2.bR none (on run W's sources: 10 gates up to 1254.3 and 2 TM2.bR markers) |
+| Clock-pin slew at typical | at most 150 ps | lane 62.1 ps, top 98.6 ps |
 | Global route overflow, top | 0 | 0 |
 | Coverage, lines and branches | 90% | lane 99.5% / 99.4%, top 98.7% / 96.1% |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | lane 30 of 30 / 16 of 20, top 27 of 30 / 18 of 20 |
 | BIST through the TAP on the final netlists | all 17 macros pass | pass, and a stuck bit is caught |
 | Scan shift through every chain | every chain | all 20 chains of the top and the lane's 4 |
 | Lane supply grid layers | Metal5 and TopMetal1, with Metal1 rails | Metal1, Metal5 (over the SRAMs) and TopMetal1 (floorplan check) |
-| Power at peak workload | at most 215 mW (goal; plan estimate 185 mW) | lane 34.30 mW, block 212.97 mW with the lanes (clock trees 26.69 mW) |
+| Power at peak workload | at most 215 mW (goal; plan estimate 185 mW) | lane 34.31 mW, block 213.12 mW with the lanes (clock trees 26.65 mW) |
 
 The clock trees' budget and runs are in `doc/power_integrity.rst`, section
 3.3, and `runs/clock_power.rst`. Release 1.1's figures (run S) are in
@@ -117,11 +119,17 @@ make handoff    # hand-off views of both levels in build/handoff
 builds both levels to GDS and the hand-off views, runs `signoff` on each
 level plainly and with `--release`, and then the project's own checks:
 `make model-test reset-sim macro-reset scan-sim bist-sim flat-timing
-edge-views current-density power-report`. The power tables go to
+edge-views current-density layout-rules power-report`. `make layout-rules`
+runs a copy of the kit's antenna deck that counts a diode or driver only
+from the metal that joins it, and a TopMetal2 space check beside wide
+lines (TM2.bR), on both levels' GDS. Sign-off's decks pass both faults on
+this block. The power tables go to
 `build/power_report/tables`, and `make power-publish POWER_RUN='run S,
 commit 238b59c'` renews `doc/power` from them. Release 1.1's part took
 1 h 35 min on 15 cores in run S; the whole target took 2 h 40 min on 12
-cores in run T, 1 h 28 min on 12 cores in run V, and 1 h 5 min for run W's last leg, from the top's global route. `make top-extra-decks` runs the kit's extra rule decks on
+cores in run T, 1 h 28 min on 12 cores in run V, 1 h 5 min for run W's
+last leg, from the top's global route, and 2 h 9 min on 12 cores for run X.
+`make top-extra-decks` runs the kit's extra rule decks on
 the top's GDS, which the top's sign-off leaves out as a release run of
 over 10,000 cells does.
 
@@ -136,6 +144,7 @@ The releases are listed in the following table (`runs/release.rst`).
 | 1.2 | e8e02f9 | run T | signed off: release 1.1 rebuilt unchanged, and ECO 1 (SATSTAT) on the top, SIGNOFF PASS in its own configuration |
 | 2.0 | e3dec27 | run V | not released: both levels SIGNOFF PASS, plain and `--release`, at 212.66 mW; the top's `out1` pins moved and one lane-edge check missed |
 | 2.1 | 51db10c | run W | both levels SIGNOFF PASS, plain and `--release`, at 212.97 mW, with three RTL faults mended and the lane grid off Metal4; open: the top's `out1` pins (as 2.0) and the lane-edge check |
+| 2.2 | 3af5d59 | run X | both levels SIGNOFF PASS, plain and `--release`, at 213.12 mW, with antenna diodes beside the lane's, the SRAMs' and the top's inputs and the TopMetal2 rings 5 um apart; layout rules pass; open: the top's `out1` pins (as 2.0) and the lane-edge check (up to 35.8 ps) |
 
 The run-by-run record of the top's closure, runs P to S included, is in
 `runs/rbs_top_closure.rst`, and the table of every run in `runs/runs.rst`.
@@ -147,7 +156,7 @@ The run-by-run record of the top's closure, runs P to S included, is in
 | `rtl/` | SystemVerilog: package, common wrappers (SRAMs, clock gate, synchronizers, March C- engine), lane, top |
 | `tb/` | self-checking lane and top benches, SRAM models with a stuck read bit |
 | `model/` | bit-exact reference model and the vector generators |
-| `tests/` | model tests, the benches' generated cases (`tests/cases/`), reset, BIST, scan shift, flat timing and current density checks |
+| `tests/` | model tests, the benches' generated cases (`tests/cases/`), reset, BIST, scan shift, flat timing, current density and layout-rule checks |
 | `constraints/` | SDC of both levels for the modes `func`, `shift` and `mbist` |
 | `flow/` | flow settings and Tcl hooks per level, driven by make |
 | `scripts/` | floorplan and scan check of a placed database |
