@@ -132,7 +132,7 @@ signoff:
 	    > $(SIGNOFF_LOGS)/rbs_top_release.log 2>&1 ) & release=$$!; \
 	  $(MAKE) -k model-test reset-sim macro-reset; wait $$plain $$release; \
 	  cat $(SIGNOFF_LOGS)/rbs_top.log $(SIGNOFF_LOGS)/rbs_top_release.log
-	-$(MAKE) -k scan-sim bist-sim flat-timing edge-views current-density layout-rules power-report
+	-$(MAKE) -k scan-sim bist-sim flat-caps flat-timing edge-views current-density layout-rules power-report
 
 clean:
 	rm -rf $(BUILD)/*

@@ -6,7 +6,7 @@ SIGNOFF_CHECKS_BUILD ?= build/checks2
 LANE_SIGNOFF_RUN     ?= build/signoff/rbs_lane
 TOP_SIGNOFF_RUN      ?= build/signoff/rbs_top
 
-.PHONY: flat-timing edge-views current-density
+.PHONY: flat-timing flat-caps edge-views current-density
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -71,6 +71,37 @@ flat-timing-%:
 	  FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  FLAT_REPORT=$(FLAT_BUILD)/$*.rpt \
 	  sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1
+
+# The capacitance that flat timing counts on each top net that reaches a
+# lane pin must equal the net's total in the top's SPEF plus the totals of
+# the lane nets behind its pins in the lane's SPEF
+# (tests/flat_timing/edge_caps.py reads both on their own), within
+# FLAT_CAPS_TOLERANCE of the sum.
+FLAT_CAPS_TOLERANCE ?= 1e-4
+FLAT_CAPS_BUILD     ?= $(SIGNOFF_CHECKS_BUILD)/flat_caps
+
+flat-caps: flat-spef
+	@mkdir -p $(FLAT_CAPS_BUILD)
+	@rm -f $(FLAT_CAPS_BUILD)/*.rpt $(FLAT_CAPS_BUILD)/*.txt
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) name=slow_1p08V_125C;; fast) name=fast_1p32V_m40C;; *) name=$$corner;; esac; \
+	  table=$(FLAT_CAPS_BUILD)/$$corner.txt; report=$(FLAT_CAPS_BUILD)/$$corner.rpt; \
+	  if python3 tests/flat_timing/edge_caps.py $(FLAT_TOP_PARASITICS)/$$name.spef \
+	       $(FLAT_LANE_PARASITICS)/$$name.spef $$table $(FLAT_LANES) > $(FLAT_CAPS_BUILD)/$$corner.log 2>&1 && \
+	     CAPS_CORNER=$$corner CAPS_TOP_NETLIST=$(FLAT_TOP_NETLIST) CAPS_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	       CAPS_SPEF=$(FLAT_PARASITICS)/$$name.spef CAPS_TABLE=$$table CAPS_REPORT=$$report \
+	       CAPS_TOLERANCE=$(FLAT_CAPS_TOLERANCE) \
+	       sta -no_init -no_splash -exit tests/flat_timing/edge_caps.tcl >> $(FLAT_CAPS_BUILD)/$$corner.log 2>&1 && \
+	     grep -qx 'flat-caps: PASS' $$report; then \
+	    echo "$$corner: PASS ($$(sed -n 's/^Nets checked: //p' $$report) nets, largest difference $$(sed -n 's/^Largest difference: //p' $$report))"; \
+	  else \
+	    status=1; echo "$$corner: FAIL (see $(FLAT_CAPS_BUILD)/$$corner.log)"; \
+	    grep -h '^edge-caps: \|^flat-caps: ' $(FLAT_CAPS_BUILD)/$$corner.log | grep -v ': \(PASS\|FAIL\)$$' | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "flat-caps: PASS" || echo "flat-caps: FAIL"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Lane edges: the top's views against flat timing

@@ -146,8 +146,8 @@ if {$status ne "PASS"} stop
 
 # One SPEF of the whole design, stitched from the top's and the lanes' by
 # stitch_spef.py. OpenSTA keeps one network a net, on its highest net, so a
-# lane's SPEF read with -path replaced the top's network on every net
-# across a lane's edge and dropped the coupling of its lane part.
+# lane's SPEF read with -path would replace the top's network on every net
+# across a lane's edge.
 read_spef $spef
 
 # Drivers whose net reaches no load need no parasitics. ORFS leaves such

@@ -6,14 +6,17 @@
 
 OpenSTA keeps one parasitic network for each net, on the highest net of the
 hierarchy. A net that crosses a lane's edge has a network in the top's SPEF
-and another in the lane's, and reading the lane's with -path replaces the
-top's on that net, so flat timing lost the top's wire on every lane port
-net and the coupling of the lane's port wire. This script writes each such
-net as one network: the top's, with the lane's wire joined at the lane's
-pin, which becomes an internal node, and the lane's pins named by their
-hierarchical path. Every other net of a lane is copied with its names
-prefixed by the instance. The lanes are extracted alone, so there is no
-coupling between a lane's wires and the top's.
+and another in the lane's, and reading the lane's with -path would replace
+the top's on that net, losing the top's wire on every lane port net. This
+script writes each such net as one network: the top's, with the lane's wire
+joined at the lane's pin, which becomes an internal node, and the lane's
+pins named by their hierarchical path. A coupling capacitor on one of those
+lane pins is written as a grounded capacitor on it, since OpenSTA would
+drop it there (see block_lines). Every other net of a lane is copied with
+its names prefixed by the instance. The lanes are extracted alone, so there
+is no coupling between a lane's wires and the top's. The project's
+flat-caps check (edge_caps.py, edge_caps.tcl) compares what OpenSTA counts
+on each joined net with the two SPEFs' totals.
 
 Usage: stitch_spef.py TOP.spef BLOCK.spef OUT.spef INSTANCE [INSTANCE ...]
 
@@ -191,7 +194,7 @@ def main(argv):
         own = block_split[index][0]
         return "*%d:900000" % (int(own[1:]) + offset * (lane_index + 1))
 
-    def block_lines(lines, lane_index, lane_ident, kind):
+    def block_lines(lines, lane_index, lane_ident, kind, own_pins=()):
         out = []
         for line in lines:
             fields = line.split()
@@ -199,8 +202,21 @@ def main(argv):
                 if len(fields) == 3:
                     out.append([block_node(fields[1], lane_index, lane_ident), fields[2]])
                 elif len(fields) == 4:
-                    out.append([block_node(fields[1], lane_index, lane_ident),
-                                block_node(fields[2], lane_index, lane_ident), fields[3]])
+                    # OpenSTA grounds a coupling capacitor on a node only
+                    # where the node's net is the net being read. A lane
+                    # pin's net is the lane's own net, never the top's
+                    # net that it is joined into, so a coupling capacitor
+                    # on such a pin is written as the grounded capacitor
+                    # that OpenSTA makes of it when it reads the lane
+                    # alone. Its other end is grounded in the other net.
+                    own = [f for f in fields[1:3] if f in own_pins]
+                    if len(own) > 1:
+                        fail("coupling capacitor between two pins of one net: %s" % line)
+                    if own:
+                        out.append([block_node(own[0], lane_index, lane_ident), fields[3]])
+                    else:
+                        out.append([block_node(fields[1], lane_index, lane_ident),
+                                    block_node(fields[2], lane_index, lane_ident), fields[3]])
                 else:
                     fail("unread cap line: %s" % line)
             else:
@@ -265,7 +281,8 @@ def main(argv):
                     b_ident, b_total, b_conn, b_cap, b_res = block_split[port_nets[pin]]
                     total += b_total
                     new_conn.extend(block_conn(b_conn, lane_index))
-                    new_caps.extend(block_lines(b_cap, lane_index, inst[1:], "*CAP"))
+                    own_pins = {l.split()[1] for l in b_conn if l.split()[0] == "*I"}
+                    new_caps.extend(block_lines(b_cap, lane_index, inst[1:], "*CAP", own_pins))
                     new_res.extend(block_lines(b_res, lane_index, inst[1:], "*RES"))
                     merged_ports.add((inst[1:], pin))
                 else:
