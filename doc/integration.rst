@@ -189,8 +189,8 @@ pin and one after each top clock gate whose tree lies beyond 100 um, so the
 insertion delays of section 4.1 differ from those of release 1.0.
 
 The top's own timing reads the lane's views, which agree with flat timing
-within 4.0 ps on every lane port, in every mode and at both corners, in run
-S. Each lane output whose top loads lay more than 50 um from its pin has an
+within 4.5 ps on every lane port, in every mode and at both corners, in run
+Y (release record, section 6). Each lane output whose top loads lay more than 50 um from its pin has an
 ``sg13g2_buf_4`` 5 um outside the lane's edge at that pin. Without these
 buffers the views part from flat timing in step with the length of top wire
 from a lane output to its first top cell, because the view gives an output's

@@ -134,8 +134,10 @@ pin edges. The net of every input port and SRAM pin has a diode, at most
 180 um from the pin. The lane placed 468 and then 30.
 
 The top's worst setup path moved to a reset recovery path at +0.059 ns
-(release record, section 5.2), and the lane-edge check now misses by up to
-35.8 ps on ``cfg_wdata[15]``. The cause of neither was traced.
+(release record, section 5.2), and the lane-edge check missed by up to
+35.8 ps on ``cfg_wdata[15]``. The cause of neither was traced in this
+work; the lane-edge miss is traced and mended in the release record,
+section 6.
 
 4 Checks seen to fail
 =====================

@@ -104,6 +104,8 @@ top_W_rebuild   26ab8b1 rbs_top   layout rules --       --      --       --    1
 top_grt_X1      --      rbs_top   global route -0.257   --      +0.101   0     --           --
 lane_signoff_X  3af5d59 rbs_lane  sign-off     +0.129   0.000   +0.064   0     0            366,186
 top_route_X     3af5d59 rbs_top   sign-off     +0.059   0.000   +0.033   0     0            420,480
+lane_signoff_Y  c0f1ecf rbs_lane  sign-off     +0.129   0.000   +0.064   0     0            366,186
+top_route_Y     c0f1ecf rbs_top   sign-off     +0.059   0.000   +0.033   0     0            420,480
 =============== ======= ========= ============ ======== ======= ======== ===== ============ ======================
 
 The records are ``rbs_lane_place.rst``, ``rbs_lane_cts.rst``,
@@ -188,4 +190,8 @@ and ring record, sections 1 and 2). Run X1 put the top's antenna diodes in
 before global routing, with settings that no commit holds; its stage
 stopped at the timing gate on a clock net that went round lane 1. Run X is
 release 2.2's build: one ``make signoff`` at commit 3af5d59 in a fresh
-clone whose build folder began empty (release record, section 5).
+clone whose build folder began empty (release record, section 5). Run Y
+is release 2.3: ``make signoff`` at commit c0f1ecf on run X's routed
+databases, in run X's clone, with no flow stage run again; its sign-off
+figures equal run X's, and its project checks read the mended flat-timing
+parasitics (release record, section 6).

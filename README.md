@@ -13,38 +13,44 @@ standard cells in all (run S), where the plan estimated 86,000 instances.
 
 ![Routed top: four lanes in a row on the south edge, bank pairs and the slot map to the north](runs/rbs_top_route.png)
 
-**Status: release 2.2 built, both levels SIGNOFF PASS, two project targets
-open.** Commit 3af5d59, build run X: antenna diodes beside every input pin
-of the lane and the top but the clocks, every SRAM signal input and every
-top gate of a lane output, and the top's TopMetal2 rings 5 um apart on the
-north and south edges. One `make signoff` in a fresh clone with an empty
-build folder gave SIGNOFF PASS for both levels in the plain and in the
-`--release` run, and `make layout-rules` (the strict antenna deck and the
-TopMetal2 space check, which sign-off's decks pass on this block) passed on
-both levels. Every other project check passed but the lane-edge check.
+**Status: release 2.3 built, both levels SIGNOFF PASS, one project target
+open.** Release 2.3 is commit c0f1ecf, run Y: release 2.2's layout (commit
+3af5d59, run X), with antenna diodes beside every input pin of the lane and
+the top but the clocks, every SRAM signal input and every top gate of a
+lane output, and the top's TopMetal2 rings 5 um apart on the north and
+south edges, judged again by the project's checks with flat timing's
+parasitics joined anew. Flat timing reads one SPEF stitched from the top's
+and the lane's, in which a coupling capacitor on a lane pin of a net
+joined across the lane's edge is written as a grounded one on the pin, as
+OpenSTA counts it in the lane alone; the `flat-caps` check holds every
+such net's capacitance to the sum of the two SPEFs. `make signoff` on run X's routed
+databases gave SIGNOFF PASS for both levels in the plain and in the
+`--release` run, and every project check passed, `make layout-rules` (the
+strict antenna deck and the TopMetal2 space check, which sign-off's decks
+pass on this block) and the lane-edge check (within 4.5 ps) among them.
 Peak-workload power is 213.12 mW against the goal of 215 mW. The top's
-worst setup slack fell from run W's +0.255 ns to +0.059 ns, on a core reset
-recovery path, and its worst hold from +0.055 to +0.033 ns. Two targets
-carried from release 2.0 stand in `signoff/pending`: the top's `out1` pin
-group lies 21.12 um east of release 1.2's (the top's LEF equals that of run
-W's sources rebuilt, byte for byte), and the project's lane-edge check
-misses by up to 35.8 ps, against 10 ps (`runs/release.rst`, section 5).
-Release 1.2 (commit e8e02f9, run T) remains the last release with release
-1.2's pins. The top's extra rule decks were not run on run X's GDS.
+worst setup slack is +0.059 ns, on a core reset recovery path (run W:
++0.255 ns), and its worst hold +0.033 ns. One target carried from release
+2.0 stands in `signoff/pending`: the top's `out1` pin group lies 21.12 um
+east of release 1.2's (the top's LEF equals that of run W's sources
+rebuilt, byte for byte; `runs/release.rst`, sections 5 and 6). Release 1.2
+(commit e8e02f9, run T) remains the last release with release 1.2's pins.
+The top's extra rule decks were not run on run X's GDS.
 
 ## Targets and results
 
 The targets are the specification's, but for the lane-edge and layout-rule
-rows, which are the project's own checks. Every figure is from run X (commit 3af5d59) and its
-sign-off runs and project checks, and coverage and mutants from `make ci`
-at the same commit.
+rows, which are the project's own checks. Every figure is from run Y
+(commit c0f1ecf, on run X's routed databases) and its sign-off runs and
+project checks, and coverage and mutants from `make ci` at the same
+commit. Run Y's sign-off figures equal run X's.
 
-| Target | Specification | Measured (run X) |
+| Target | Specification | Measured (run Y) |
 |---|---|---|
 | Core clock, lane | 8.51 ns | setup +0.129 ns, hold +0.064 ns, every mode and corner |
 | Core clock, top | 8.51 ns | setup +0.059 ns, hold +0.033 ns, every mode and corner |
 | Core clock, flat across the hierarchy | 8.51 ns | setup +0.059 ns (slow), hold +0.033 ns (fast), every mode |
-| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | missed: up to 35.8 ps at the slow corner (14 checks) and 15.3 ps at the fast corner (4 checks), worst on `cfg_wdata[15]` of lanes 0 and 1, the rest within 10 ps |
+| Lane edges, top's run against flat timing | within 10 ps on every path (the project's `edge-views`) | met: within 4.5 ps at the slow corner and 2.6 ps at the fast corner, in every mode |
 | Lane latency, port to port | at most 13 cycles | 8 cycles |
 | Latency spread over slots | 0 | 0 |
 | Output samples per beam per cycle | 1.0 | 1.0 (lane and top benches) |
@@ -118,8 +124,11 @@ make handoff    # hand-off views of both levels in build/handoff
 `.ci/run` installs what is missing and calls `make ci`. `make signoff`
 builds both levels to GDS and the hand-off views, runs `signoff` on each
 level plainly and with `--release`, and then the project's own checks:
-`make model-test reset-sim macro-reset scan-sim bist-sim flat-timing
-edge-views current-density layout-rules power-report`. `make layout-rules`
+`make model-test reset-sim macro-reset scan-sim bist-sim flat-caps
+flat-timing edge-views current-density layout-rules power-report`.
+`make flat-caps` compares the capacitance that flat timing counts on each
+top net that reaches a lane pin with the net's totals in the top's and the
+lane's SPEF. `make layout-rules`
 runs a copy of the kit's antenna deck that counts a diode or driver only
 from the metal that joins it, and a TopMetal2 space check beside wide
 lines (TM2.bR), on both levels' GDS. Sign-off's decks pass both faults on
@@ -128,7 +137,8 @@ this block. The power tables go to
 commit 238b59c'` renews `doc/power` from them. Release 1.1's part took
 1 h 35 min on 15 cores in run S; the whole target took 2 h 40 min on 12
 cores in run T, 1 h 28 min on 12 cores in run V, 1 h 5 min for run W's
-last leg, from the top's global route, and 2 h 9 min on 12 cores for run X.
+last leg, from the top's global route, 2 h 9 min on 12 cores for run X,
+and 1 h 31 min on 12 cores for run Y, with no flow stage to rebuild.
 `make top-extra-decks` runs the kit's extra rule decks on
 the top's GDS, which the top's sign-off leaves out as a release run of
 over 10,000 cells does.
@@ -145,6 +155,7 @@ The releases are listed in the following table (`runs/release.rst`).
 | 2.0 | e3dec27 | run V | not released: both levels SIGNOFF PASS, plain and `--release`, at 212.66 mW; the top's `out1` pins moved and one lane-edge check missed |
 | 2.1 | 51db10c | run W | both levels SIGNOFF PASS, plain and `--release`, at 212.97 mW, with three RTL faults mended and the lane grid off Metal4; open: the top's `out1` pins (as 2.0) and the lane-edge check |
 | 2.2 | 3af5d59 | run X | both levels SIGNOFF PASS, plain and `--release`, at 213.12 mW, with antenna diodes beside the lane's, the SRAMs' and the top's inputs and the TopMetal2 rings 5 um apart; layout rules pass; open: the top's `out1` pins (as 2.0) and the lane-edge check (up to 35.8 ps) |
+| 2.3 | c0f1ecf | run Y | both levels SIGNOFF PASS, plain and `--release`, on release 2.2's layout, with flat timing counting the coupling at lane pins; every project check passes, the lane-edge check within 4.5 ps; open: the top's `out1` pins (as 2.0) |
 
 The run-by-run record of the top's closure, runs P to S included, is in
 `runs/rbs_top_closure.rst`, and the table of every run in `runs/runs.rst`.
