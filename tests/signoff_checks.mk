@@ -171,19 +171,22 @@ current-density-%:
 # ----------------------------------------------------------------------------
 
 # A block's port net joins the top's net at an internal node, its internal
-# nodes become the top net's (with their coupling), and its other nets are
-# copied under the instance; a block extracted with another capacitance unit
-# must stop the stitcher.
+# nodes become the top net's (with their coupling), a coupling capacitor on
+# one of its block pins becomes a grounded one on that pin, and its other
+# nets are copied under the instance, keeping their coupling; a block
+# extracted with another capacitance unit must stop the stitcher.
 .PHONY: stitch-test
 stitch-test:
 	@mkdir -p $(SIGNOFF_CHECKS_BUILD)/stitch_test
 	@out=$(SIGNOFF_CHECKS_BUILD)/stitch_test/good.spef; \
 	python3 tests/flat_timing/stitch_spef.py tests/cases/stitch_top.spef tests/cases/stitch_block.spef $$out u_blk || exit 1; \
-	for line in '*D_NET *1 0.0055' '*I *102:X O *D buf' '1 *102:X *1:1000004 5' '2 *1:1000004 *1:1000000 5' \
-	            '3 *1:1000004 *103:2 0.0005' '2 *103:2 *1:1000004 0.0005' '*102 u_blk/u_drv'; do \
+	for line in '*D_NET *1 0.0057' '*I *102:X O *D buf' '1 *102:X *1:1000004 5' '2 *1:1000004 *1:1000000 5' \
+	            '3 *1:1000004 *103:2 0.0005' '4 *102:X 0.0002' '2 *103:2 *1:1000004 0.0005' \
+	            '3 *103:2 *102:X 0.0002' '*102 u_blk/u_drv'; do \
 	  grep -qxF "$$line" $$out || { echo "stitch-test: FAIL, no line '$$line'"; exit 1; }; \
 	done; \
 	if grep -q '^\*I \*2:y' $$out; then echo "stitch-test: FAIL, the block's pin stays a connection"; exit 1; fi; \
+	if grep -q '^[0-9]* \*102:X \*103:2 ' $$out; then echo "stitch-test: FAIL, coupling kept on a joined block pin"; exit 1; fi; \
 	if python3 tests/flat_timing/stitch_spef.py tests/cases/stitch_top.spef tests/cases/stitch_block_unit.spef \
 	     $(SIGNOFF_CHECKS_BUILD)/stitch_test/bad.spef u_blk 2>/dev/null; then \
 	  echo "stitch-test: FAIL, a block with another unit was stitched"; exit 1; fi; \
